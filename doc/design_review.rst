@@ -1,0 +1,148 @@
+Plan review
+===========
+
+The plan was reviewed by reading it against the requirements, working concrete
+cases through it. Each finding below failed on the plan as first written. The
+table gives the failing case, its severity, what was changed, and the testbench
+run or flow run that now covers it. Run names are the testbench's ``+test=``
+values.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A 32-bit table write is three ring words, so writes can arrive every
+       120 ns, while one four-phase handshake across the clocks takes 204 to
+       299 ns. The ring has no ready signal, so every second write of a table
+       load is lost.
+     - high
+     - A dual-clock write FIFO of four entries with Gray pointers. A write that
+       finds it full is refused with a status, never dropped.
+     - ``ring``: back-to-back packets at the full ring rate, and a full FIFO
+       with the core clock held
+   * - DR2
+     - A ring reset between the capture of a request and its use clears address
+       and data, and the core writes zero to address zero.
+     - high
+     - A write is handed over as one complete FIFO entry, and a reset of either
+       side flushes the FIFO on both sides.
+     - ``ring``: a ring reset at each of the ten word positions of a write, with
+       a read-back of the register
+   * - DR3
+     - Changing a 1 kHz band to 10 kHz one coefficient at a time leaves poles at
+       1.059 and 0.940 between writes, and the state grows 6% a frame.
+     - high
+     - A shadow coefficient set per section and a commit that copies the whole
+       set at a fixed frame cycle before the section's first product.
+     - ``commit``: a live change under a tone, against the model
+   * - DR4
+     - Table writes while unmuted leave the FIR neither old nor new, and a muted
+       load leaves stale states that clip and ring after unmute.
+     - high
+     - Table accesses are refused unless the frame is muted. Muted frames zero
+       the mixer input, clear the EQ and requantizer states and hold the
+       overload flags clear. Mute changes take effect at a frame boundary.
+     - ``mute``: a refused table write, then mute, load, unmute and the model
+       from the first frame
+   * - DR5
+     - A 200 Hz band in 28-bit direct form at 11.29 MHz rounds b0+b1+b2 to zero,
+       the response is 18.5 dB low at 20 Hz, and feedback rounding raises the
+       in-band noise to about -50 dBFS.
+     - high
+     - A delta-operator section with a programmable step, five products per bus
+       and frame, and 60-bit states.
+     - the EQ study of the reference model, and ``workload`` against the model
+   * - DR6
+     - Sixteen targets and increments of 18 bits are 576 scan flops, about 10.8%
+       of the base's cell area, so the final revision lands at 56.5%.
+     - high
+     - The drop is budgeted by area (at most 9.5% of the base's cell area) and a
+       trial synthesis sizes it before the base RTL freeze.
+     - trial synthesis of the crossfade patch (not yet run)
+   * - DR7
+     - A write of mute = 0 held across a core reset lands after the reset, so the
+       core leaves reset unmuted.
+     - medium
+     - A core reset flushes the FIFO, and packets are refused while the ring
+       side sees the core in reset.
+     - ``resets``: a core reset with a write in flight
+   * - DR8
+     - The bus accumulator holds the frame's sum only from E14 to E19, but the
+       last two products of the first EQ section fall at E20 and E21.
+     - medium
+     - A 24-bit EQ input register per bus, loaded at E14.
+     - ``workload``: eight active stems against the model
+   * - DR9
+     - With 600,000 um2 of cells the plan's 1,630 x 1,020 um core gives 47.4%,
+       not 51%.
+     - medium
+     - The outline is derived from the first full pass by the specification's
+       formula.
+     - the project's utilization check on the placed design
+   * - DR10
+     - Two SRAM strips with a tree column take two thirds of the core's width,
+       leaving the mixer, EQ and requantizers at 87% local density.
+     - medium
+     - The strips stand in the north-west corner, the band under them holds the
+       history, mixer and registers, and the EQ and requantizers fill the east.
+     - placement density map and global-route overflow
+   * - DR11
+     - The last flop of each core chain is a functional register, and its path
+       to ``scan_out`` at 18 ns output delay on a 7.38 ns clock needs -10.8 ns.
+     - medium
+     - Every ``scan_out`` is gated by ``scan_en``, so the func mode's case
+       analysis holds it constant.
+     - sign-off timing in both modes
+
+Second review
+-------------
+
+A second reading of the plan found three more cases. Each is handled in the
+design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - After five writes both Gray pointers are 5. A ring reset alone clears the
+       write pointer, the core sees three entries and applies old writes again.
+       A core reset alone is just as wrong, and a copied pointer can jump
+       through 111 to 000 in one sample.
+     - high
+     - Either reset flushes both sides of the FIFO. The two raw resets are
+       combined and synchronized into each domain, so both pointers and all
+       pointer synchronizers clear together and release at zero.
+     - ``ring`` and ``resets``: each reset alone with entries written before it
+   * - DR13
+     - If the ring side judged a table write from its own copy of the mute
+       state, a write following an unmute would be answered "accepted" after
+       the core had unmuted, and then be dropped or disturb a read.
+     - high
+     - Only the core judges an entry, at its apply edge, and its result returns
+       through the read-pointer crossing. The ten-word packet leaves room for
+       that round trip. An entry flushed by a core reset is reported refused.
+     - ``mute``: a table write straight after an unmute
+   * - DR14
+     - An asynchronous core reset can change the SRAM's address and control pins
+       inside their setup and hold window, so a write in progress can damage
+       another word, and an RTL test still sees intact tables.
+     - medium
+     - The interface document states that a core reset leaves the tables
+       undefined and that they must be loaded again before unmuting.
+     - ``resets``: tables scrambled before the reset, reloaded after it, and
+       the model from the first unmuted frame
