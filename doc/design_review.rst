@@ -54,9 +54,9 @@ First review
      - ``mute``: a refused table write, then mute, load, unmute and the model
        from the first frame
    * - DR5
-     - A 200 Hz band in 28-bit direct form at 11.29 MHz rounds b0+b1+b2 to zero,
-       the response is 18.5 dB low at 20 Hz, and feedback rounding raises the
-       in-band noise to about -50 dBFS.
+     - A 200 Hz band in 28-bit direct form at 11.29 MHz rounds b0+b1+b2 to zero
+       or one LSB. The model's study measures the response 12.8 to 24.3 dB low at
+       20 Hz for a +-12 dB band at Q 0.7, and in-band noise of -17 to -40 dBFS.
      - high
      - A delta-operator section with a programmable step, five products per bus
        and frame, and 60-bit states.

@@ -26,8 +26,8 @@ Port                Dir   Width      Clock    Function
 ``ring_out_valid``  out   1          ring_clk word valid to downstream
 ``ring_out_first``  out   1          ring_clk first word of a packet
 ``ring_out_data``   out   16         ring_clk word to downstream
-``scan_en``         in    1          clk      scan shift enable
-``scan_mode``       in    1          clk      test mode: reset bypass, clock-gate test enable
+``scan_en``         in    1          clk      scan shift enable, clock-gate test enable
+``scan_mode``       in    1          clk      test mode: reset synchronizers bypassed
 ``scan_in``         in    8          clk      chain inputs; chain 7 is clocked by ``ring_clk``
 ``scan_out``        out   8          clk      chain outputs, low while ``scan_en`` is low
 =================== ===== ========== ======== ==================================================
@@ -52,15 +52,16 @@ latency never changes. To lock to a strobe that has moved, apply a core reset.
 
 Before lock ``master_strobe`` and ``master_bit`` are low. Once locked,
 ``master_strobe`` is high at every edge whose phase is (18 + 4N) mod 12, which is
-phase 2 for N = 2 EQ sections per bus, and ``master_bit`` changes only at those
-edges. These are the launch edges of the latency below.
+phase 10 for the one EQ section per bus of this design, and ``master_bit``
+changes only at those edges. These are the launch edges of the latency below.
 
 Latency
 -------
 
 The latency L is the number of ``clk`` edges from the edge E0 that samples a frame's
 stem bits to the edge that launches the first ``master_bit`` that those bits affect.
-With N EQ sections per bus L = 18 + 4N, so 26 for N = 2. It is the same in every
+With N EQ sections per bus L = 18 + 4N, so 22 for the one section of this
+design. It is the same in every
 frame, and it is measured by the testbench in every frame of its workload. The bound
 of the specification is 19 + 4N.
 
@@ -174,14 +175,14 @@ Address       Register              Access Reset    Contents
 ============= ===================== ====== ======== =================================================
 0x000-0x7FF   ``TABLE``             RW     undef.   table k = address [10:8], entry = address [7:0];
                                                     32-bit two's complement; muted frames only
-0x800         ``CONTROL``           RW     0x1      bit 0 MUTE (requested); bit 1 MUTED (in effect,
+0x800         ``CONTROL``           RW     0x3      bit 0 MUTE (requested); bit 1 MUTED (in effect,
                                                     read only)
 0x801         ``STATUS``            R/W1C  0x0      bit 0 OVL_LEFT, bit 1 OVL_RIGHT, bit 2 FRAME_ERR,
                                                     bit 3 REFUSED (write 1 to clear); bit 4 LOCKED
                                                     (read only)
 0x802         ``EQ_COMMIT``         RW     0x0      write bit j = 1 to commit section j; reads give
                                                     the commits not yet done
-0x803         ``INFO``              R      0x0000_0002 bits [3:0] EQ sections per bus, bits [7:4]
+0x803         ``INFO``              R      0x1      bits [3:0] EQ sections per bus, bits [7:4]
                                                     revision (0 base, 1 final)
 0x810 + 2s+b  ``GAIN``              RW     0x0      gain of stem s onto bus b (0 left, 1 right),
                                                     18-bit two's complement, 1.0 = 0x10000
@@ -215,13 +216,16 @@ table write and a mute change        a table write is accepted only if the frame
                                      frame f+1 unmuted, so a table write applied in frame f is
                                      accepted and one applied in f+1 is refused (3)
 gain write                           used from the frame whose E0 precedes its apply edge
-coefficient write and a commit       section j copies its shadow set at the first edge after
-                                     the commit's apply edge whose phase is (14 + 4j) mod 12.
-                                     The frame whose EQ input is loaded at that edge is the
-                                     first to use the new set. A coefficient write applied
-                                     before that copy edge is included; one applied after it
-                                     waits for the next commit
-two commits before the copy          one copy
+coefficient write and a commit       a commit applied in frame f is copied for section j at
+                                     edge E(14+4j) of frame f, the edge that loads frame f's
+                                     EQ input into that section, so every section uses the new
+                                     set from frame f on. A coefficient write applied in a
+                                     later frame waits for the next commit
+commits in consecutive frames        each gives its own copy. At the specified clocks a
+                                     packet takes 4.5 frames, so no coefficient write can be
+                                     applied between a commit and its copies. If the core
+                                     clock is slow enough for one to be applied in frame f+1,
+                                     it is included in the copies of sections 1 and 2
 full write FIFO                      the packet is refused (2) and nothing is queued
 write during a core reset            refused (1), never applied
 write during a ring reset            ignored and not passed on

@@ -75,13 +75,397 @@ and after reset. The reset coefficients (B0 = 1.0, the rest zero) pass x unchang
 Requantizer
 ~~~~~~~~~~~
 
-(see the requantizer section below)
+The requantizer's integer recurrence is given in its own section below.
 
 Output
 ~~~~~~
 
 The requantizer's output bit v goes to ``master_bit[b]`` (1 for +1). In a muted
 frame both buses carry the DSD silence pattern of the interface document.
+
+EQ sections
+-----------
+
+Each bus runs N biquad sections in series, one sample per 12-cycle frame. A section is
+built in delta-operator form with the step Delta = 2^-k, and its exact integer recurrence
+is given under Datapath arithmetic (EQ sections). One section serves both buses with a single
+28x24 multiplier, which makes ten products per frame. The section adds four cycles of
+latency, so section j+1 takes its input four cycles after section j.
+
+Why the delta form
+~~~~~~~~~~~~~~~~~~
+
+At 11.29 MHz every audio band has its poles and zeros within about 10^-2 of z = 1. The
+direct-form coefficients are then close to 2 and 1, and the response depends on the tiny
+sums b0 + b1 + b2 and 1 + a1 + a2, which are of the order of (2 pi f0 / fs)^2. For a 200 Hz
+band that is 1.2 * 10^-8, less than one LSB of a 28-bit coefficient with 1.0 = 2^26. The
+rounded sums decide the low-frequency gain, so a peaking band whose b0 + b1 + b2 rounds to
+zero loses its DC gain altogether. The output rounding is also fed back through 1 / A(z),
+whose gain near DC is 1 / (1 + a1 + a2), about 158 dB for the same band.
+
+The delta form stores those small sums directly, scaled up by 2^k or 2^2k so that they use
+the full coefficient word. The states carry 31 bits below the sample LSB, so the recurrence
+adds no noise that is visible above the 24-bit output rounding. The study below compares
+both forms on the same bands.
+
+Coefficients
+~~~~~~~~~~~~
+
+For a normalized biquad (b0 + b1 z^-1 + b2 z^-2) / (1 + a1 z^-1 + a2 z^-2) the stored
+coefficients are
+
+============ ==================================== ==========================
+Coefficient  Value                                Scale
+============ ==================================== ==========================
+B0           b0                                   1.0 = 2^24
+P1           (2 b0 + b1) / Delta                  1.0 = 2^24
+P2           (b0 + b1 + b2) / Delta^2             1.0 = 2^24
+Q1           (2 + a1) / Delta                     1.0 = 2^24
+Q2           (1 + a1 + a2) / Delta^2              1.0 = 2^24
+============ ==================================== ==========================
+
+The four sums must be computed without cancellation. For the peaking band of the usual
+audio cookbook (gain A^2, alpha = sin(w0) / (2Q), a0 = 1 + alpha / A) we write
+1 - cos(w0) = 2 sin^2(w0 / 2), which gives
+
+    b0 + b1 + b2 = 1 + a1 + a2 = 4 sin^2(w0 / 2) / a0
+    2 b0 + b1 = (4 sin^2(w0 / 2) + 2 alpha A) / a0
+    2 + a1 = (4 sin^2(w0 / 2) + 2 alpha / A) / a0
+
+The shelves are rewritten the same way, and double precision is then ample. The model's
+design functions (``design_peaking``, ``design_low_shelf`` and ``design_high_shelf`` in
+``model/eq.py``) return the stored integers and k, and ``register_words`` turns them into
+the six ``EQ_COEF`` words.
+
+We choose k as the largest value from 0 to 15 for which all five rounded coefficients fit
+in 28 bits (magnitude below 8). A larger k gives P2 and Q2 more significant bits, so it is
+always the more accurate choice while the words fit. A 20 Hz or 50 Hz band gets k = 15,
+200 Hz gets 14, 1 kHz gets 12, 5 kHz gets 9 and 20 kHz gets 7.
+
+Multiplier
+~~~~~~~~~~
+
+The section has one multiply-add unit with three pipeline stages that computes
+
+    R = (+/-) C * m + (2^23 if rounding) + addend
+
+exactly in 54 bits. The 24-bit multiplicand is radix-4 Booth coded into 12 rows of 29
+bits. A negative product is taken by inverting the Booth digits, so -Q * y is exact even for
+C = -2^27 and y = -2^23. Stage 1 selects the operands, forms the rows and reduces them to
+four in carry-save form. Stage 2 adds the addend, which arrives one cycle after the
+operands, and leaves two rows. Stage 3 is the carry-propagate adder.
+
+The addend does two jobs. For B0 * x it is W1 >>> 7 together with the rounding constant,
+so that R >>> 24 is already the rounded y of the recurrence. The 7 bits of W1 below the
+product LSB never carry into y, because the product has zeros there. For a Q product it is
+the P product issued two cycles earlier, which is in the result register just then, so the
+multiplier delivers P * x - Q * y exactly without a separate adder.
+
+Schedule
+~~~~~~~~
+
+Edge T is the edge that loads ``x_left`` (phase START_PHASE = (14 + 4j) mod 12 for section
+j). ``x_right`` follows at T+1. An issue at edge E means that stage 1 captures the operands
+at E, so the result is in R after E+2.
+
+====== ============================ ================================= =====================================
+Edge   Multiplier issues            Result register after the edge    Output and state registers
+====== ============================ ================================= =====================================
+T+1    B0 xL + W1L / 2^7 + round
+T+2    B0 xR + W1R / 2^7 + round
+T+3    P1 xL                        B0 xL + W1L (left sum)
+T+4    P1 xR                        B0 xR + W1R (right sum)           ``y_left`` loaded
+T+5    -Q1 yL + R                   P1 xL                             ``y_right`` loaded
+T+6    -Q1 yR + R                   P1 xR
+T+7    P2 xL                        v1L = P1 xL - Q1 yL               update takes k and mute of left
+T+8    P2 xR                        v1R = P1 xR - Q1 yR               carry-save for W1L, k of right taken
+T+9    -Q2 yL + R                   P2 xL                             W1L updated, carry-save for W1R
+T+10   -Q2 yR + R                   P2 xR                             W1R updated
+T+11   idle                         v2L = P2 xL - Q2 yL               update takes k and mute of left
+T+12   idle (next x_left loaded)    v2R = P2 xR - Q2 yR               carry-save for W2L, k of right taken
+T+13   next B0 xL + W1L                                               W2L updated, carry-save for W2R
+T+14   next B0 xR + W1R                                               W2R updated
+T+15   next P1 xL                   next left sum
+T+16   next P1 xR                   next right sum                    next ``y_left`` loaded
+====== ============================ ================================= =====================================
+
+Each state update takes three steps after its v lands in R. First the bus's k and the
+frame's mute bit are captured. Next a carry-save stage adds the state, the scaled product
+(v << 7) >>> k and, for W1, W2 >>> k. Finally a 62-bit carry-propagate adder with
+saturation to 60 bits loads the state.
+
+The hazards work out as follows:
+
+* W1L enters the left B0 product in stage 2 (captured at T+2 and T+14) and is written at
+  T+9, so every frame sees the state of the frame before. W1R is captured at T+3 and T+15
+  and written at T+10.
+* W2 of each bus is read by that bus's W1 update (carry-save at T+8 and T+9) and written at
+  T+13 and T+14. The next read is at T+20 and T+21.
+* Coefficients are read only by the issues at T+1 to T+10, and the shift and mute bit of
+  each update are captured by T+12. A commit copy at edge T+12 therefore takes effect with
+  the next frame exactly.
+
+``y_left`` is loaded at T+4 and ``y_right`` at T+5, each four cycles after its own input,
+and both are held for 12 cycles. The section's latency is thus exactly 4 cycles, and the
+next section's edge T is this section's T+4.
+
+Muted frames
+~~~~~~~~~~~~
+
+``frame_muted`` is sampled at edge T and applies to the frame loaded there. In a muted
+frame the B0 issues get a zero addend in place of W1, so y is computed from zero states
+(y = 0 for the zero input of a muted frame), and the carry-save stage loads zeros, so all
+four states are zero after the frame. The first unmuted frame therefore starts from
+cleared states.
+
+Ports
+~~~~~
+
+================ ===== ====== ===================================================================
+Port             Dir   Width  Function
+================ ===== ====== ===================================================================
+``clk``          in    1      core clock
+``rst_n``        in    1      asynchronous reset; clears the states and outputs
+``scan_en``      in    1      test enable of the clock gates
+``phase``        in    4      frame phase from the frame timer
+``frame_muted``  in    1      mute of the frame loaded at edge T, sampled at T
+``x_left``       in    24     left input, valid from edge T for 12 cycles
+``x_right``      in    24     right input, valid from edge T+1 for 12 cycles
+``coef_left``    in    5x28   left coefficients, element c = 0 B0, 1 P1, 2 P2, 3 Q1, 4 Q2
+``shift_left``   in    4      left k
+``coef_right``   in    5x28   right coefficients, same order
+``shift_right``  in    4      right k
+``y_left``       out   24     left output, loaded at T+4 and held 12 cycles
+``y_right``      out   24     right output, loaded at T+5 and held 12 cycles
+================ ===== ====== ===================================================================
+
+The coefficient ports are packed arrays ``[4:0][27:0]``, so B0 sits in bits 27 to 0. The
+coefficients and shifts must be stable from edge T to edge T+12, which the commit copy at
+edge T guarantees. The four states and both outputs are loaded through clock gates that open
+once per frame, and their enables are registered one cycle ahead.
+
+Results
+~~~~~~~
+
+The study (``python3 -m model.eq_study``, about 80 s) runs each band through the bit-exact
+section. The input is a 997 Hz tone with triangular dither, at -6 dBFS for cuts and
+-18 dBFS for boosts so that the output never clips, over 2^19 samples. The response error
+is the largest deviation of the quantized section from the unquantized biquad between 20 Hz
+and 20 kHz. The noise is the error against the same section computed without rounding,
+taken with a Hann window and summed from 20 Hz to 20 kHz relative to a full-scale sine. For
+reference, the 24-bit input itself carries -166.2 dBFS in that band.
+
+======== ========= ===== ==== ================ ===================== ==============
+f0 (Hz)  Gain (dB) Q     k    Largest coef.    Response error (dB)   Noise (dBFS)
+======== ========= ===== ==== ================ ===================== ==============
+20       +12       0.7   15   1.040            1.4e-06               -170.6
+20       +12       4.0   15   1.000            5.3e-06               -171.2
+20       -12       0.7   15   1.040            7.1e-07               -170.9
+20       -12       4.0   15   1.000            3.0e-06               -170.9
+50       +12       0.7   15   2.599            3.0e-07               -170.5
+50       +12       4.0   15   1.000            2.6e-06               -170.7
+50       -12       0.7   15   2.599            1.7e-07               -170.8
+50       -12       4.0   15   1.000            1.2e-06               -170.9
+200      +12       0.7   14   5.198            7.0e-08               -170.7
+200      +12       4.0   14   3.326            9.5e-07               -170.2
+200      -12       0.7   14   5.198            1.9e-07               -170.8
+200      -12       4.0   14   3.326            1.3e-06               -170.9
+1000     +12       0.7   12   6.498            1.3e-07               -170.6
+1000     +12       4.0   12   5.196            1.0e-06               -168.8
+1000     -12       0.7   12   6.494            1.9e-07               -171.5
+1000     -12       4.0   12   5.196            1.1e-06               -170.2
+5000     +12       0.7   9    4.061            1.5e-07               -169.4
+5000     +12       4.0   9    2.030            1.4e-06               -164.3
+5000     -12       0.7   9    4.049            1.3e-07               -175.4
+5000     -12       4.0   9    2.029            1.1e-06               -169.1
+20000    +12       0.7   7    4.061            2.3e-07               -173.3
+20000    +12       4.0   7    2.029            4.5e-07               -163.5
+20000    -12       0.7   7    4.013            1.8e-07               -184.9
+20000    -12       4.0   7    2.024            1.1e-06               -172.2
+======== ========= ===== ==== ================ ===================== ==============
+
+The same 200 Hz bands in direct form I, with 28-bit coefficients (1.0 = 2^26, the finest
+scale that holds a1 and b1), exact accumulation and y rounded to 24 bits, give the following.
+The ideal b0 + b1 + b2 is 0.83 LSB in every case.
+
+========= ===== ============== ============= ======================== =================== ==============
+Gain (dB) Q     b0+b1+b2 (LSB) 1+a1+a2 (LSB) Gain error at 20 Hz (dB) Response error (dB) Noise (dBFS)
+========= ===== ============== ============= ======================== =================== ==============
++12       0.7   0              1             -12.8                    12.8                -25.0
++12       4.0   1              1             0.0                      5.5                 -40.0
+-12       0.7   0              1             -24.3                    24.3                -17.0
+-12       4.0   1              1             0.0                      5.5                 -28.1
+========= ===== ============== ============= ======================== =================== ==============
+
+So the delta form keeps the response within 10^-5 dB and the arithmetic noise at the
+level of the 24-bit input itself across the audio band, where the direct form is off by
+up to 24 dB and about 130 to 150 dB noisier.
+
+Requantizer
+-----------
+
+Each bus ends in a seventh-order one-bit modulator that runs once per frame on the
+24-bit output u of the last EQ section. The loop is a single-loop cascade of
+resonators with feed-forward, as in Section 2.3 of "An FPGA-based Re-configurable
+24-bit 96kHz Sigma-Delta Audio DAC" (Cheung, Pun, Yuen, Tsoi and Leong). It has one
+integrator and three resonator pairs, and its floating-point coefficients are
+replaced by fixed shift-and-add digits, so no multiplier is needed. The sample u is
+also fed forward to the quantizer, which makes the signal transfer function exactly
+one. The loop filter then sees only the quantization error, and its states stay
+small and nearly independent of the signal.
+
+Noise transfer function
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The NTF has a zero at DC and three zero pairs spread over the 20 kHz band at the
+Gauss-Legendre nodes of the band, which minimizes the in-band noise for a flat
+weighting. The poles are the maximally flat high-pass set whose radius gives an
+out-of-band gain H_inf of 1.3 at fs/2. We chose 1.3 rather than the usual 1.5
+because a seventh-order loop with a one-bit quantizer and H_inf = 1.5 is stable only
+up to about -5.7 dBFS, which leaves no margin for a -6 dBFS signal. At 1.3 the loop
+is stable up to -2.6 dBFS, and the in-band NTF is still below -169 dB, far under the
+noise of a 24-bit input.
+
+The table gives the NTF as realized by the rounded coefficients below. Rounding
+moves the zeros by less than 80 Hz and changes the NTF magnitude by at most 0.24 dB
+against the ideal design.
+
+========================= ==================================================
+Property                  Value
+========================= ==================================================
+order                     7
+zeros                     z = 1; pairs on the unit circle at 8041.0 Hz,
+                          14837.2 Hz and 19060.8 Hz
+poles                     0.91520; 0.88395 +/- 0.09652j; 0.92869 +/- 0.06280j;
+                          0.97087 +/- 0.11057j (largest radius 0.97715)
+H_inf                     1.333 (at 527 kHz)
+largest in-band gain      -169.9 dB
+========================= ==================================================
+
+Loop and recurrence
+~~~~~~~~~~~~~~~~~~~
+
+The seven states are 26-bit two's complement words. State x0 is the integrator, and
+(x1, x2), (x3, x4) and (x5, x6) are the resonator pairs. Each pair is an LDI
+resonator: the first state integrates with a delay, and the second adds the first
+state's new value, so the pair's poles lie exactly on the unit circle. A coefficient
+C is a short list of digits (s, k) with s = +1 or -1, and ``C{x}`` is the sum of
+``s * (x >>> k)`` over its digits. Every digit is shifted on its own, so each term
+rounds toward minus infinity before the terms are added.
+
+Per frame, with ``sat26`` clipping to [-2^25, 2^25 - 1]::
+
+    y   = u + A0{x0} + A1{x1} + A2{x2} + A3{x3} + A4{x4} + A5{x5} + A6{x6}
+    bit = (y >= 0) ? 1 : 0
+    v   = bit ? 2^23 : -2^23
+
+    x0' = sat26(x0 + u - v)
+    x1' = sat26(x1 + (x0 >>> 2) - G1{x2})
+    x3' = sat26(x3 + (x2 >>> 3) - G2{x4})
+    x5' = sat26(x5 + (x4 >>> 4) - G3{x6})
+
+    x2' = sat26(x2 + (x1' >>> 3))
+    x4' = sat26(x4 + (x3' >>> 4))
+    x6' = sat26(x6 + (x5' >>> 4))
+
+The output bit is 1 for +1. Note that x2', x4' and x6' use the new, clipped x1', x3'
+and x5'. The frame's overload event is the OR of all seven clips. The sum y needs 29
+bits even with every state clipped, so its sign is always exact.
+
+===== =============================== ========== ===============
+Name  Digits                          Value      Before rounding
+===== =============================== ========== ===============
+A0    2^-1 + 2^-6 + 2^-9              0.517578   0.524202
+A1    2^-1 - 2^-5 - 2^-8              0.464844   0.463435
+A2    2^-1 + 2^-3 + 2^-6              0.640625   0.641897
+A3    2^-1 + 2^-4 - 2^-7              0.554688   0.553172
+A4    2^-1 + 2^-2 - 2^-5              0.718750   0.714209
+A5    2^-1 + 2^-4 + 2^-7              0.570312   0.566486
+A6    2^-2 - 2^-5 - 2^-11             0.218262   0.217899
+G1    2^-13 + 2^-15 + 2^-17           0.00016022
+G2    2^-10 + 2^-13 - 2^-17           0.00109100
+G3    2^-9 - 2^-13 - 2^-15            0.00180054
+===== =============================== ========== ===============
+
+The pair inputs (2^-2, 2^-3, 2^-4) and the couplings inside the pairs (2^-3, 2^-4,
+2^-4) are single shifts. Together they set the state scaling. We simulated the loop
+with unit gains at 0.75 of full scale and chose a power of two per state, so that
+every state peaks below 2^24 there, half of its clip level. The integrator is left
+unscaled, so it adds u - v exactly, and it peaks at about 2.3 x 2^23. Each resonance
+is ``2 - 2 cos(w) = G * coupling``, and the feedback G carries the rest of the value
+in at most three digits. The feed-forward gains A are solved for the wanted poles
+with the rounded pairs in place, and then rounded to three digits each, picking the
+neighbour that keeps the NTF closest to the design.
+
+Clipping at the register range is also the overload recovery. When the input is
+beyond the stable range the states run into their clip levels, and the loop returns
+to normal operation within about 100 frames after the input is back in range.
+
+Schedule
+~~~~~~~~
+
+The requantizer of a bus works on the edges S, S + 1, S + 2 and S + 3 of every frame,
+where S is the edge that registers u (phase START_PHASE). All phases are mod 12.
+
+====== =========================================================================
+Edge   Action
+====== =========================================================================
+S      u registered by the last EQ section, held for 12 cycles
+S + 1  carry-save pair of y registered (a 23-row 3:2 compressor tree)
+S + 2  carry-propagate add gives the sign of y; ``bit_out`` registered and held
+       until the next frame; x0, x1, x3 and x5 updated
+S + 3  x2, x4 and x6 updated from the new x1, x3 and x5; ``overload`` high for
+       the following cycle if a state clipped in the frame
+====== =========================================================================
+
+``frame_muted`` is sampled at edge S + 2 only. In a muted frame all seven states are
+zero after edge S + 3, ``bit_out`` is 0 and ``overload`` stays low. Each group of state
+registers has its own clock gate, enabled from a register set one edge earlier.
+
+Performance
+~~~~~~~~~~~
+
+We measure the bit-exact model with a 1 kHz tone (1001.29 Hz, a whole number of
+cycles), 2^20 frames, a Hann window and an FFT, as in Section 4 of the paper above.
+The noise is everything from 20 Hz to 20 kHz outside the tone's seven bins, and
+0 dBFS is a full-scale sine. The requirement is an SNR of at least 120 dB at
+-6 dBFS. The requantizer adds no measurable noise to its 24-bit input: at every
+level the SNR is within 0.1 dB of that of the rounded input tone alone, whose
+in-band noise is -171 dBFS.
+
+========== =========== ========
+Level dBFS Noise dBFS  SNR dB
+========== =========== ========
+-120       -153.6      33.6
+-100       -164.6      64.6
+-80        -172.7      92.7
+-60        -171.1      111.1
+-40        -170.8      130.8
+-20        -170.9      150.9
+-6         -170.8      164.8
+-3         -171.0      168.0
+========== =========== ========
+
+The maximum stable input is -2.6 dBFS for a 1 kHz tone (no clipped frame in 2^20)
+and -2.4 dBFS at 19 kHz. At -2.5 dBFS and 1 kHz, 236 frames clip. We therefore
+specify -3 dBFS as the largest input for full performance. Above it the overload
+flag may be set.
+
+For overload recovery the model first runs 2^16 frames of a -6 dBFS tone, then 2^16
+frames of overload, then 2^20 frames of the -6 dBFS tone again.
+
+================ =============== ===================== ============
+Overload         Clipped frames  Last clip afterwards  SNR after
+================ =============== ===================== ============
+tone 0 dBFS      25818           frame 17              164.7 dB
+tone -1 dBFS     16341           none                  164.8 dB
+DC 0 dBFS        65511           frame 91              164.8 dB
+DC -1 dBFS       65484           frame 55              164.8 dB
+================ =============== ===================== ============
+
+The NTF figures come from ``python3 model/ntf.py``, and the SNR, stability and
+recovery tables from ``python3 model/requantizer_study.py`` (about one minute on 15
+cores).
 
 Frame schedule and latency
 --------------------------
@@ -105,14 +489,18 @@ requantizer (sum, then sign and update)    +2               2
 output register                            +1               1
 ========================================== ================ ==================
 
-The latency is L = 18 + 4N edges, 26 for two sections, one inside the bound of
-19 + 4N. It does not depend on the data or on the frame, because every stage runs
+The latency is L = 18 + 4N edges, one inside the bound of 19 + 4N. The design has
+one section per bus (N = 1, ``EQ_SECTIONS`` in the package), so L = 22 against a
+bound of 23. The first full synthesis gave 39,806 cells with two sections and about
+8,000 cells per section, and one section brings the block nearest the planned 31,500
+cells (31,408 at the next synthesis). It does not depend on the data or on the frame, because every stage runs
 at fixed phases of the frame timer. Throughput is one bit per bus per frame for
 every N.
 
 The mute state travels with the frame. The core registers keep the mute state of
-the last four frames, and a unit acting at edge En of a frame uses the state of
-the frame that started n/12 frames earlier (integer division).
+the last four frames. A unit that samples the mute state at edge En of a frame
+uses the state of the frame that started (n - 1)/12 frames earlier (integer
+division), because an edge that is itself an E0 still sees the old history.
 
 Register path
 -------------
@@ -127,9 +515,10 @@ cycles of 40 ns from the edge R that pushed the entry:
 Step                                                    Worst case
 ======================================================= ===================
 write pointer through two ``clk`` flops                 3 cycles, 22.1 ns
+command register ahead of the decoder                   1 cycle, 7.4 ns
 wait for the next apply edge                            12 cycles, 88.6 ns
 result register and read-pointer increment              2 cycles, 14.8 ns
-total in the core domain                                125.5 ns
+total in the core domain                                132.9 ns
 first ``ring_clk`` flop after that (one edge late if    R+4 or R+5
 metastable)
 second flop                                             R+5 or R+6
@@ -137,7 +526,8 @@ usable at the next edge                                 R+7
 ======================================================= ===================
 
 So a read pushed at word 0 can return its data in words 7 and 8, and a write
-pushed at word 2 has its status ready for word 9. At the specified clocks the
+pushed at word 2 has its status ready for word 9. The margin is one ring edge
+when the first flop samples the pointer cleanly, and none when it resolves late. At the specified clocks the
 queued status (11) cannot occur. The same budget shows why the FIFO never holds
 more than one entry at the specified clocks, since one packet takes 400 ns. It
 fills only when the core clock stops or runs far slower, and it then refuses
@@ -189,3 +579,123 @@ core registers, balanced to within one flop, and chain 7 holds the ring-domain
 registers. The flow replaces the flops after synthesis and stitches the chains by
 placement. No chain ends on a synchronizer's first stage. Each ``scan_out`` is
 gated by ``scan_en``, so it is constant in the functional mode.
+
+Reference model
+---------------
+
+The reference model is a bit-exact, frame-level Python description of the whole datapath.
+It lives in the ``model`` package and is imported from the project root
+(``from model.hapuku_model import HapukuModel``). One call of ``HapukuModel.step()`` takes
+the eight stem bits of one input frame and returns the two master bits that the hardware
+launches for that frame, L clock edges after its E0, together with the two overload
+events. The model does not know about clock edges. The testbench aligns its output with
+``master_bit`` and decides at which frame each register write takes effect, following the
+interface document.
+
+Inside a frame the model does what the hardware does, in this order. The shadow sets of the
+sections named in ``copy_sections`` are copied to the active sets, and the EQ states are kept.
+The frame's bits are shifted into the stem histories, also in muted frames. In an unmuted
+frame each stem's FIR sum is formed from the eight table entries, and then the mixer, the N EQ
+sections of each bus and the two requantizers run, all with the integer arithmetic of the
+datapath section. The EQ section and the requantizer are the classes of ``model/eq.py`` and
+``model/requantizer.py``. In a muted frame both buses carry the silence pattern, which starts
+again at its first bit in the first frame of every run of muted frames. The EQ and
+requantizer states are cleared and no overload is reported.
+
+A new model, and one after ``reset()``, is in the state that a core reset leaves: muted
+output from the first frame, zero gains, the pass-through EQ set in both the shadow and the
+active registers, cleared states and all-zero stem histories. The tables are undefined after
+a core reset, so the model refuses to run an unmuted frame until every one of the 2048 table
+words has been loaded again.
+
+================================================ ==============================================
+Call                                             Effect
+================================================ ==============================================
+``HapukuModel(eq_sections=2)``                   model with N sections per bus
+``load_table_word(address, value)``              table word, address k*256 + a
+``set_gain(stem, bus, value)``                   ``GAIN`` of a stem onto a bus (0 left)
+``set_eq_shadow(section, bus, c, value)``        shadow ``EQ_COEF`` c (5 is ``SHIFT``)
+``write(address, value)``                        any of the three above by register address
+``step(stem_bits, muted, copy_sections)``        one input frame, returns
+                                                 (bit_left, bit_right, overload_left,
+                                                 overload_right)
+``commit_frames(apply_frame, eq_sections)``      first frame of the new set, per section
+``run(stems, mutes, model, writes)``             a whole run with register writes placed at
+                                                 the frames in which they are applied
+================================================ ==============================================
+
+Values are taken either as register words or as signed integers, since the model masks each
+one to its field and sign-extends it. In ``stem_bits`` bit s is stem s. ``run()`` takes the
+writes as a dictionary from the frame whose apply edge applies them to a list of
+(address, value) pairs. It drops table writes in unmuted frames, as the core refuses them,
+and turns every ``EQ_COMMIT`` into copies at the frames given by ``commit_frames()``. After
+each step, ``fir``, ``mix`` and ``eq_out`` hold the frame's intermediate values for
+debugging.
+
+Test stems come from ``model/dsd_source.py``. ``tone_stem()`` runs a sum of sines through a
+second-order error-feedback modulator with the noise transfer function (1 - z^-1)^2 at
+11.2896 MHz, with a small dither from a seeded generator, so a stem is reproducible from its
+seed and has the spectrum of real DSD. It is stable for a peak input of 0.5 of full scale,
+which is the highest level we use. ``random_stem()`` gives plain random bits and
+``pack_frames()`` turns eight stems into per-frame words.
+
+FIR table generator
+~~~~~~~~~~~~~~~~~~~
+
+``model/tables.py`` designs the 64 tap weights and builds the eight partial-sum tables from
+them. The filter is a linear-phase least-squares low-pass with a flat passband up to 40 kHz
+and a stopband from 700 kHz up to half the bit rate, weighted 100 times more than the
+passband. With 64 taps at 11.2896 MHz the transition cannot be steeper than this, so the
+filter is a mild one. It keeps the audio band flat and removes the shaped noise of the stems
+where it is strongest, well above 700 kHz. Everything in between passes largely unchanged and
+is left to the EQ and the requantizer. All taps come out positive.
+
+========== ========== ============================
+Frequency  Response   Note
+========== ========== ============================
+20 kHz     -0.04 dB   audio band edge
+40 kHz     -0.16 dB   passband edge
+100 kHz    -1.0 dB
+200 kHz    -4.1 dB
+500 kHz    -28.9 dB
+700 kHz    -81.8 dB   stopband edge
+above      < -81.8 dB worst point over 0.7-5.64 MHz
+========== ========== ============================
+
+The taps are scaled so that they add up to exactly 2^30. The rounding is done on one half of
+the symmetric filter with the largest-remainder method, so the taps stay symmetric and their
+sum is exact. ``table_words()`` then returns the 2048 table words in register order
+(address k*256 + a) as 32-bit two's complement words. The largest entry is 341 640 576, which
+is 0.16 of the 32-bit range. Running ``python3 -m model.tables`` prints the tap sum, the
+largest entry and the response above. ``python3 -m model.hapuku_model`` runs the model's own
+checks:
+
+- every FIR output equals sat24((sum of c[i] x[n-i] + 2^7) >>> 8) over the +-1 history, for
+  3000 frames of eight stems (four random, four tones),
+- the same holds for random taps of 28 bits, which take the tree into saturation,
+- every mixer output equals the exact sum of the products, rounded and saturated,
+- with the reset coefficients the EQ sections pass x unchanged,
+- the silence pattern is 0, 1, 1, 0, 1, 0, 0, 1 and restarts after an unmuted run,
+- an unmuted frame that follows a muted run gives the same output whatever came before the
+  mute,
+- gain writes, coefficient writes and a commit take effect at the expected frames in
+  ``run()``,
+- the commit offsets below are reproduced,
+- the model runs well above 2000 frames per second.
+
+EQ commit timing
+~~~~~~~~~~~~~~~~
+
+A commit applied in frame f (its apply edge is E4 of that frame) is armed at the next
+E0 and copied for section j at edge E(14 + 4j) of frame f, the edge that loads frame
+f's EQ input into that section. ``commit_frames()`` therefore returns f for every
+section, and the whole bus switches with one input frame.
+
+======= ========== ============================
+Section Copy phase Copy edge
+======= ========== ============================
+0       2          E14 of frame f
+1       6          E18 of frame f
+2       10         E22 of frame f
+======= ========== ============================
+

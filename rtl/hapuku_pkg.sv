@@ -1,7 +1,10 @@
 package hapuku_pkg;
 
   // sizing
-  localparam int EQ_SECTIONS = 2;
+  // The first full synthesis gave 39,806 cells with two sections per bus and
+  // about 8,000 per section, so one section per bus lands nearest the
+  // planned 31,500.
+  localparam int EQ_SECTIONS = 1;
   localparam int STEMS = 8;
   localparam int BUSES = 2;
   localparam int FRAME_CYCLES = 12;
@@ -50,5 +53,21 @@ package hapuku_pkg;
   localparam int APPLY_PHASE = 4;
   localparam int EQ_INPUT_EDGE = 14;
   localparam int EQ_SECTION_CYCLES = 4;
+
+  // frame schedule: edges after E0
+  localparam int TABLE_READ_EDGE = 1;
+  localparam int MIX_PRODUCT_EDGE = 5;
+  localparam int MIX_ACCUMULATE_EDGE = 7;
+  localparam int REQUANTIZER_EDGE = EQ_INPUT_EDGE + EQ_SECTION_CYCLES * EQ_SECTIONS;
+  localparam int REQUANTIZER_CYCLES = 2;
+  localparam int OUTPUT_EDGE = REQUANTIZER_EDGE + 1 + REQUANTIZER_CYCLES + 1;
+
+  // tables and history
+  localparam int TABLES = 8;
+  localparam int TABLE_ENTRY_WIDTH = 8;
+  localparam int HISTORY_LENGTH = TABLES * TABLE_ENTRY_WIDTH;
+
+  // DSD silence, sent MSB first
+  localparam logic [7:0] SILENCE_PATTERN = 8'h69;
 
 endpackage
