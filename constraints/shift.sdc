@@ -1,0 +1,13 @@
+# Hapuku-DSP scan shift mode
+
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+source constraints/common/clocks.sdc
+
+# Shift holds the reset bypass on and every flop on its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/common/ports.sdc
+source constraints/common/crossings.sdc

@@ -1,0 +1,114 @@
+# Placement: global placement, electrical repair, legalization and checks
+
+source flow/openroad.tcl
+
+set out $build/place
+file mkdir $out
+
+open_stage scan
+set block [ord::get_db_block]
+set failures {}
+
+# global placement
+# The scan stage's placement is the starting point.
+global_placement -skip_initial_place -timing_driven -routability_driven -density 0.62
+
+# The scan enable and scan mode are constant in the functional constraints, and
+# the repair commands skip constant nets, so scan_en would keep one buffer for
+# its 5,000 loads. They are freed while the buffers go in.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# port buffers
+buffer_ports -buffer_cell sg13g2_buf_4
+
+# tie cells next to their loads
+set tie_library [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
+repair_tie_fanout -separation 4 $tie_library/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 4 $tie_library/sg13g2_tiehi/L_HI
+
+# electrical repair
+estimate_parasitics -placement
+repair_design -max_utilization 70
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# legalization
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
+  lappend failures "illegal placement: $message"
+}
+write_db $out/$design.unchecked.odb
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max > $out/timing.rpt
+report_tns -max >> $out/timing.rpt
+report_worst_slack -min >> $out/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $out/timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} >> $out/timing.rpt
+report_design_area > $out/area.rpt
+report_cell_usage -file $out/cells.rpt
+puts [exec head -8 $out/timing.rpt]
+
+# unconstrained endpoints and other gaps in the constraints
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_messages [string trim [utl::teeStringEnd]]
+if {$setup_messages ne ""} {
+  lappend failures "check_setup: $setup_messages"
+}
+
+# macros inside the core, on the manufacturing grid and apart
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "[$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend failures "[$inst getName] is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "[$inst getName] is not fixed"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+# supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $out/power_grid_$net.rpt} message]} {
+    lappend failures "$net grid: $message"
+  }
+}
+
+# congestion
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+
+# picture
+if {[catch {save_image -resolution 1.0 $out/place.png} message]} {
+  puts "no picture: $message"
+}
+
+if {[llength $failures] > 0} {
+  write_db $out/$design.failed.odb
+  foreach failure $failures {
+    puts "FAILED $failure"
+  }
+  utl::error FLW 20 "placement checks failed"
+}
+
+write_db $out/$design.odb
+write_def $out/$design.def
