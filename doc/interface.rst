@@ -186,15 +186,18 @@ Address       Register              Access Reset    Contents
                                                     revision (0 base, 1 final)
 0x810 + 2s+b  ``GAIN``              RW     0x0      gain of stem s onto bus b (0 left, 1 right),
                                                     18-bit two's complement, 1.0 = 0x10000
-0x820 + 2s+b  ``XFADE_TARGET``      --              reserved for the final revision; refused (4)
-0x830 + 2s+b  ``XFADE_STEP``        --              reserved for the final revision; refused (4)
+0x820 + 2s+b  ``XFADE_TARGET``      --              reserved: refused (4) in the base revision; the
+                                                    final revision's target of the gain
+0x830 + 2s+b  ``XFADE_STEP``        --              reserved: refused (4) in the base revision; the
+                                                    final revision's step per frame
 0x900 + 0x20j ``EQ_COEF``           RW     see text shadow coefficient c of section j, bus b:
 + 0x10b + c                                         c = 0 B0, 1 P1, 2 P2, 3 Q1, 4 Q2 (28-bit two's
                                                     complement, 1.0 = 0x100_0000); c = 5 SHIFT
                                                     (4 bits); other c refused (4)
 ============= ===================== ====== ======== =================================================
 
-Reads of ``EQ_COEF`` return the shadow set. The reset value of both the shadow and
+The crossfade document gives the final revision's registers and ramp law. Reads of
+``EQ_COEF`` return the shadow set. The reset value of both the shadow and
 the active set is the pass-through section: B0 = 0x100_0000, all others zero.
 Status flags are sticky. ``OVL_LEFT`` and ``OVL_RIGHT`` are set by any clipped
 requantizer integrator in an unmuted frame.

@@ -1,0 +1,168 @@
+Crossfades
+==========
+
+The final revision lets every one of the 16 gains glide to a new value on its own. The
+host programs a target and a step for a gain, and from the next frame on the gain moves by
+the step once per frame until it lands exactly on the target. The mixer keeps reading the
+gain registers as before, so the ramps add no latency and no pins. The change is kept as a
+patch against the base RTL (``eco/crossfade.patch``), and ``scripts/eco_apply.sh`` builds
+the final revision from it in a copy of the sources.
+
+Registers
+---------
+
+============= ================== ====== ======== ==================================================
+Address       Register           Access Reset    Contents
+============= ================== ====== ======== ==================================================
+0x810 + 2s+b  ``GAIN``           RW     0x0      gain of stem s onto bus b, 18-bit two's
+                                                 complement, 1.0 = 0x10000. Reads give the gain
+                                                 in use, which moves while a ramp runs
+0x820 + 2s+b  ``XFADE_TARGET``   RW     0x0      target of the gain, same format as ``GAIN``
+0x830 + 2s+b  ``XFADE_STEP``     RW     0x0      step in gain LSBs per frame, 8 bits unsigned;
+                                                 0 holds the gain where it is
+============= ================== ====== ======== ==================================================
+
+``INFO`` reads 0x11 in the final revision (revision 1, one EQ section). The crossfade
+addresses are no longer refused.
+
+Ramp law
+--------
+
+Once per frame, after the mixer has used the gain g of the frame, every gain is moved
+toward its target t by its step d:
+
+    g_next = t                  if abs(t - g) <= d
+    g_next = g + d              if t > g + d
+    g_next = g - d              if t < g - d
+
+So a ramp never overshoots, and it ends with the gain exactly equal to the target. With a
+step of 0 the gain stays put, and a gain that has reached its target stays there. The
+ramps run in muted frames too, so a fade can be set up while the block is muted.
+
+Ring writes and a running ramp
+------------------------------
+
+All three registers are written at the apply edge (E4) like every other register, and
+the ramp of frame F always sees the values written in frame F.
+
+============================ ====================================================================
+Write applied in frame F     Effect
+============================ ====================================================================
+``GAIN``                     sets the gain and its target, so any running ramp stops. Frame F
+                             already uses the new gain, as in the base revision
+``XFADE_TARGET``             frame F still uses the current gain, and frame F+1 uses it moved by
+                             one step toward the new target. A ramp that was running turns from
+                             wherever it has got to
+``XFADE_STEP``               the new step applies from the move after frame F
+============================ ====================================================================
+
+A ramp is therefore started by writing the step and then the target, and it can be
+redirected at any time by writing a new target.
+
+Widths
+------
+
+The target is a full 18-bit gain, because a gain write copies the gain into it and a ramp
+must be able to end on any gain.
+
+The step is 8 bits. At 11.2896 MHz one frame is 88.6 ns, and the slope of a fade runs
+from 1 to 255 LSBs per frame:
+
+======================================= ================== =====================
+Fade                                    Step 1 (slowest)   Step 255 (fastest)
+======================================= ================== =====================
+1.0 to silence (65,536 LSBs)            65,536 frames,     257 frames, 22.8 us
+                                        5.8 ms
+full swing, -2.0 to +2.0 (262,143 LSBs) 262,143 frames,    1,029 frames, 91.1 us
+                                        23.2 ms
+======================================= ================== =====================
+
+A fade from unity in 23 us is already faster than any fade that is meant to be heard as
+one, and a jump is simply a gain write. Each further step bit would only double the fast
+end, at 16 flops and their selects (about 1,000 um2). The slow end is set by the integer
+step of one LSB per frame and not by the width, so 8 bits are enough.
+
+Note that the slowest fade from unity to silence takes 5.8 ms. Longer fades need a
+fraction below the gain LSB in each gain register (16 flops per fraction bit) or a slower
+ramp rate. Neither is in this revision.
+
+Ramp units
+----------
+
+Each bus has one ramp unit, shared by its eight stems. The mixer takes the gain of stem s
+at edge E5+s, and the ramp unit visits the same stem at the same edge, so it reuses the
+mixer's gain select and needs its own select only for the target and the step.
+
+====== ==================================================================================
+Edge   Ramp unit of bus b, stem s
+====== ==================================================================================
+E5+s   gain (from the mixer's select), target and step of stem s are selected. The unit
+       registers the target, the direction (t < g) and the moved gain g - d or g + d
+       (19 bits)
+E6+s   t - (moved gain) decides whether the step reaches the target. The gain register of
+       stem s is loaded with t or with the moved gain
+====== ==================================================================================
+
+Stem 6 and stem 7 are written at E12 and E13, which are phases 0 and 1 of the next frame.
+The ramp slots are phases 5 to 1, and the apply edge is phase 4, so a ring write and a
+ramp step never load a gain in the same cycle, and every ramp step of frame F lies between
+the apply edges of frames F and F+1. Before lock the frame phase rests outside the frame,
+so no ramp moves until the first strobe.
+
+The moved gain can leave the 18-bit range only when it passes the target, and it is never
+stored then, so 19 bits are enough. Reads of ``XFADE_TARGET`` and ``XFADE_STEP`` go through
+the ramp units' selects as well, which are idle at the apply edge. That saves a 16-way read
+multiplexer for 26 bits. Targets and steps sit behind clock gates that open only on a
+write, like the gains.
+
+Trial synthesis
+---------------
+
+Both revisions were run through the project's synthesis script, each in a copy of the
+sources: the base as committed, and the final revision as built by
+``scripts/eco_apply.sh``. The standard-cell area excludes the eight SRAMs (395,908 um2).
+
+=============================== ============ ==================== =====================
+Revision                        Cells        Standard-cell area   Flip-flops, clock
+                                (no SRAMs)   (um2)                gates
+=============================== ============ ==================== =====================
+base                            31,751       439,427              3,766, 49
+final (crossfades)              32,816       471,603              4,266, 81
+increase                        1,065        32,176 (7.3%)        500, 32
+=============================== ============ ==================== =====================
+
+The increase is 7.3% of the base's standard-cell area against the budget of 9.5%. The
+placed design adds scan flops and buffers in about the same proportion, so the final
+revision should place at about 54.7% in the base's outline (51% times 1.073). Two earlier
+trials show where the area goes. With 10-bit steps and a ramp unit that had its own gain
+select and 16-way read multiplexers, the increase was 46,051 um2 (10.5%). Taking the gain
+from the mixer and narrowing the step to 8 bits gave 40,303 um2 (9.2%), and reading the
+targets and steps through the ramp selects gave the figure above. About three quarters of
+the increase is the 416 flops of the targets and steps.
+
+The numbers come from these commands, run from the project root::
+
+    scripts/eco_apply.sh build/eco/final
+    cp -r flow build/eco/final/
+    cd build/eco/final && BUILD=. THREADS=8 yosys -q -l synth.log -c flow/synth.tcl
+
+and the same synthesis command in a plain copy of ``rtl`` and ``flow`` for the base. The
+counts are from ``synth/stat.rpt`` of each copy.
+
+Verification
+------------
+
+The reference model moves the gains after every frame (``advance_ramps``), and its
+register writes cover both new registers. Its own checks include a ramp that is turned
+round by a new target and a ramp that is stopped by a gain write.
+
+The bench has a new run, ``crossfade``, with two epochs. In the first, stem 2 on the left
+bus ramps up from -0x3000 at 200 LSBs per frame, and about 62 frames later a new target
+of -0x800 turns it round, so it ends exactly on the target. In the second, stem 5 on the
+right bus starts a long ramp toward -0x8000 at 9 LSBs per frame, which a gain write of
+0x1000 stops after about 60 frames. Every write of these epochs gets its own five
+candidate apply frames, so the case holds 25 event candidates per unmute candidate, and
+the bench must find exactly one of them equal to the output. After each epoch the bench
+reads back the gains, targets and steps. The ``registers`` run now checks the reset values
+and read-back of all 32 crossfade registers, and ``INFO`` with revision 1. All ten runs
+pass on the patched copy, and the latency is 22 cycles in every epoch.
