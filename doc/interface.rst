@@ -50,7 +50,10 @@ there. A strobe seen at any other phase, or a phase-0 edge without the strobe, s
 ``STATUS.FRAME_ERR`` and changes nothing else: the block keeps its phase, so the
 latency never changes. To lock to a strobe that has moved, apply a core reset.
 
-Before lock ``master_strobe`` and ``master_bit`` are low. Once locked,
+Before lock ``master_strobe`` and ``master_bit`` are low. The core still serves the
+ring on a 12-cycle count of its own, so packets are answered as usual, and a commit
+made before the lock is copied on that count. ``CONTROL.MUTED`` reads 1 until the
+lock, whatever ``MUTE`` holds. Once locked,
 ``master_strobe`` is high at every edge whose phase is (18 + 4N) mod 12, which is
 phase 10 for the one EQ section per bus of this design, and ``master_bit``
 changes only at those edges. These are the launch edges of the latency below.

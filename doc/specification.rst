@@ -517,8 +517,8 @@ Step                                                    Worst case
 write pointer through two ``clk`` flops                 3 cycles, 22.1 ns
 command register ahead of the decoder                   1 cycle, 7.4 ns
 wait for the next apply edge                            12 cycles, 88.6 ns
-result register and read-pointer increment              2 cycles, 14.8 ns
-total in the core domain                                132.9 ns
+table access, read register and answer                 3 cycles, 22.1 ns
+total in the core domain                                140.3 ns
 first ``ring_clk`` flop after that (one edge late if    R+4 or R+5
 metastable)
 second flop                                             R+5 or R+6

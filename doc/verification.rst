@@ -68,35 +68,88 @@ Runs
 =============== ================================================================= ========
 Run             Contents                                                          Time
 =============== ================================================================= ========
-workload        real tables, 16 panned gains, N peaking bands per bus, 1,559       0.8 s
+workload        real tables, 16 panned gains, N peaking bands per bus, 15,999      2.6 s
                 frames compared, register reads while playing, mute at the end
-core_reset      wide-tap tables that saturate the FIR, a core reset across ring    1.7 s
+core_reset      wide-tap tables that saturate the FIR, a core reset across ring    1.8 s
                 traffic with the strobe phase moved by five cycles, a table write
                 in the first ring cycle after it, reset values read back, real
                 tables reloaded and compared again
-ring_reset      a ring reset in the middle of a write packet while playing, a      0.8 s
+ring_reset      a ring reset in the middle of a write packet while playing, a      0.9 s
                 write in the first ring cycle the ring side takes afterwards
-unmuted_table   table write and read refused with reason 3 while unmuted, a table  1.0 s
+unmuted_table   table write and read refused with reason 3 while unmuted, a table  1.1 s
                 write right behind the mute taken, table 3 reloaded, a table
                 write right behind the unmute refused
-ring_rate       back-to-back packets, a full FIFO with ``clk`` stopped (four       0.1 s
+ring_rate       back-to-back packets, a full FIFO with ``clk`` stopped (four       0.2 s
                 queued, the fifth refused with reason 2, applied in order after
                 the restart), a ring reset at each word 0 to 9 of a write, a core
-                reset with a write in flight at words 3, 6 and 9
-commit          a live commit of new bands while a tone plays, and a shadow write  0.9 s
+                reset with a write in flight at words 3, 6 and 9, and two core
+                resets taken at the phase-0 edge and at the launch edge with the
+                stems held back, ``MUTE`` cleared and set again before the lock
+commit          a live commit of new bands while a tone plays, and a shadow write  1.0 s
                 after it that must wait for the next commit
-overload        gains that overload the left bus upwards and the right bus         0.9 s
+overload        gains that overload the left bus upwards and the right bus         1.0 s
                 downwards, a flag clear while the overload lasts, each bus
                 rescued by one gain write, flags that stay clear afterwards, and
                 no overload in muted frames
-framing         a late, an early and a missing strobe, each setting and clearing   0.8 s
+framing         a late, an early and a missing strobe, each setting and clearing   0.9 s
                 ``FRAME_ERR`` with the output unchanged
 registers       randomized register traffic while muted: every register, unmapped  0.2 s
                 and crossfade addresses, writes to ``INFO``, ``STATUS`` clears,
                 table words, packets with operation 00 and 11, gaps
 =============== ================================================================= ========
 
-The times are for the RTL with Verilator on one core. The whole set takes about 8 s.
+The times are for the RTL with Verilator on one core. The whole set takes about 10 s.
+
+The workload is long on purpose. A fault in the low bits of the requantizer's carry-save
+sum changes the sum by a few thousand LSB, so it flips an output bit only in a frame
+whose quantizer input lies that close above zero. With the workload's signals that
+happens about once in 5,000 frames, and the 16,000 frames of the workload catch such a
+fault in nearly every case.
+
+While the frame timer is unlocked there is no frame edge, so ``CONTROL.MUTED`` must keep
+its value and ``master_strobe`` must stay low, whatever phase the timer held when the
+reset came. The ring_rate run therefore takes its last two core resets at the phase-0
+edge and at the launch edge, holds the stems back for about 3 us and writes ``MUTE``
+in that time. The core applies a write before the lock at once, without waiting for an
+apply edge.
+
+Mutant check
+------------
+
+Three mutants of the sign-off check are not caught by any run. Each one changes nothing
+that reaches a port, so no test can show it.
+
+=============================================== ==========================================
+Mutant                                          Why the ports cannot show it
+=============================================== ==========================================
+active ``SHIFT`` of an EQ section not reset     The active shift is loaded only together
+(``core_regs``)                                 with the active coefficients, at a commit.
+                                                Until the first commit after a reset the
+                                                coefficients are the pass-through set, so
+                                                P and Q are zero, W2 stays zero and
+                                                ``scale(0)`` is zero for every k.
+table stream reads also in muted frames         The extra reads only refill the read
+(``table_bank``, ``stream_read`` stuck at 1)    registers, whose data the mixer replaces
+                                                by zero in a muted frame. A ring access
+                                                overrides the address of its table, a
+                                                ring write with the read enable also
+                                                high is a write-through, and a ring read
+                                                is taken from the read register before
+                                                the next stream read overwrites it. A
+                                                trial that read back all 2,048 words
+                                                after loading showed no difference
+                                                either.
+result status copied in every cycle             ``cmd_status`` changes only at an apply
+(``ring_bridge``, ``read_enable`` stuck at 1)   edge, and the ring side reads the status
+                                                only for an entry that the core has
+                                                answered, after the copy at ``cmd_done``
+                                                and before the next entry can be applied.
+                                                An entry flushed by a reset is answered
+                                                with reason 1 whatever the register
+                                                holds. A trial with core resets that
+                                                end before word 9 of the packet showed
+                                                no difference.
+=============================================== ==========================================
 
 Figures
 -------

@@ -50,6 +50,7 @@ SCRAMBLE = 0x5A
 
 STEM_FRAMES = 8192
 CANDIDATES = 5
+WORKLOAD_FRAMES = 16000
 
 ADDR_EQ_COMMIT = 0x802
 ADDR_GAIN = 0x810
@@ -295,10 +296,13 @@ def plan_runs(sections):
     full_setup = setup_frames(sections, 2048, len(setup))
 
     # workload
+    # It is long because a fault in the low bits of the requantizer sum flips an output bit
+    # only when the quantizer input lies within a few thousand LSB above zero, which takes
+    # some 5,000 frames on average.
     unmute = after(start, full_setup)
     reads = unmute + 40
-    late_read = unmute + 1400
-    mute = unmute + CANDIDATES + 1560
+    late_read = unmute + WORKLOAD_FRAMES - 160
+    mute = unmute + CANDIDATES + WORKLOAD_FRAMES
     runs["workload"] = dict(
         epochs=[Epoch(TABLES_REAL, setup, unmute, mute_send=mute)],
         run=[reads, late_read], frames=mute + 60, no_clipping=True)

@@ -1,6 +1,6 @@
 // Core registers and command decoder.
 // The core takes at most one command from the ring FIFO per frame, at the apply
-// edge, decides it there and answers two edges later with cmd_done. Gains and
+// edge, decides it there and answers three edges later with cmd_done. Gains and
 // coefficient sets sit behind clock gates because they change only on a write,
 // and each EQ section copies its shadow set to the active set at its own input
 // edge of the frame in which the commit was applied.
@@ -61,6 +61,8 @@ module core_regs
   logic                  write_accepted;
   logic [DATA_WIDTH-1:0] read_value;
   logic                  answer_pending;
+  logic                  answer_wait;
+  logic                  table_access;
   logic                  answer_from_table;
   logic [DATA_WIDTH-1:0] answer_data;
   logic                  mute_request;
@@ -127,8 +129,11 @@ module core_regs
   assign write_accepted = apply && accept && cmd_write;
 
   // table port
-  assign table_write = write_accepted && is_table;
-  assign table_read = apply && accept && !cmd_write && is_table;
+  // A table command depends only on the address MSB and the mute, so it is
+  // decoded apart from the reason to keep the path into the table bank short.
+  assign table_access = apply && is_table && muted_history[0];
+  assign table_write = table_access && cmd_write;
+  assign table_read = table_access && !cmd_write;
   assign table_index = cmd_addr[10:8];
   assign table_entry = cmd_addr[7:0];
   assign table_wdata = cmd_wdata;
@@ -161,11 +166,13 @@ module core_regs
   end
 
   // answer
-  // cmd_done is high in the cycle that ends at A+2. A table read takes the
-  // bank's read register, which holds the data from edge A+1 on.
+  // cmd_done is high in the cycle that ends at A+3. The table bank registers a
+  // table command at A and the SRAM takes it at A+1, so a table read is in the
+  // bank's read register from edge A+2 on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_pending <= 1'b0;
+      answer_wait <= 1'b0;
       cmd_done <= 1'b0;
       cmd_status <= STATUS_NONE;
       cmd_reason <= REASON_NONE;
@@ -173,7 +180,8 @@ module core_regs
       answer_data <= '0;
     end else begin
       answer_pending <= apply;
-      cmd_done <= answer_pending;
+      answer_wait <= answer_pending;
+      cmd_done <= answer_wait;
       if (apply) begin
         cmd_status <= accept ? STATUS_ACCEPTED : STATUS_REFUSED;
         cmd_reason <= reason;

@@ -133,6 +133,9 @@ module eq_section
   end
 
   // Multiplier operands
+  logic [ISSUES-1:0][COEF_WIDTH-1:0] issue_coefficient;
+  logic [COEF_WIDTH-1:0]    coefficient_next;
+  logic [COEF_WIDTH-1:0]    coefficient_ahead;
   logic [COEF_WIDTH-1:0]    coefficient;
   logic [SAMPLE_WIDTH-1:0]  multiplicand;
   logic [PRODUCT_WIDTH-1:0] addend;
@@ -142,19 +145,40 @@ module eq_section
   logic [STATE_WIDTH-1:0]   w2_left;
   logic [STATE_WIDTH-1:0]   w2_right;
 
-  always_comb begin
-    coefficient = '0;
-    if (issue[ISSUE_B0_LEFT]) coefficient |= coef_left[B0];
-    if (issue[ISSUE_B0_RIGHT]) coefficient |= coef_right[B0];
-    if (issue[ISSUE_P1_LEFT]) coefficient |= coef_left[P1];
-    if (issue[ISSUE_P1_RIGHT]) coefficient |= coef_right[P1];
-    if (issue[ISSUE_Q1_LEFT]) coefficient |= coef_left[Q1];
-    if (issue[ISSUE_Q1_RIGHT]) coefficient |= coef_right[Q1];
-    if (issue[ISSUE_P2_LEFT]) coefficient |= coef_left[P2];
-    if (issue[ISSUE_P2_RIGHT]) coefficient |= coef_right[P2];
-    if (issue[ISSUE_Q2_LEFT]) coefficient |= coef_left[Q2];
-    if (issue[ISSUE_Q2_RIGHT]) coefficient |= coef_right[Q2];
+  assign issue_coefficient[ISSUE_B0_LEFT] = coef_left[B0];
+  assign issue_coefficient[ISSUE_B0_RIGHT] = coef_right[B0];
+  assign issue_coefficient[ISSUE_P1_LEFT] = coef_left[P1];
+  assign issue_coefficient[ISSUE_P1_RIGHT] = coef_right[P1];
+  assign issue_coefficient[ISSUE_Q1_LEFT] = coef_left[Q1];
+  assign issue_coefficient[ISSUE_Q1_RIGHT] = coef_right[Q1];
+  assign issue_coefficient[ISSUE_P2_LEFT] = coef_left[P2];
+  assign issue_coefficient[ISSUE_P2_RIGHT] = coef_right[P2];
+  assign issue_coefficient[ISSUE_Q2_LEFT] = coef_left[Q2];
+  assign issue_coefficient[ISSUE_Q2_RIGHT] = coef_right[Q2];
 
+  // Coefficient select
+  // Each coefficient word fans out to every Booth row, so the ten-way select is
+  // taken a cycle early into a register. The left B0 is the exception and comes
+  // straight from the port, because the commit copy lands at edge T, one cycle
+  // before its issue.
+  always_comb begin
+    coefficient_next = '0;
+    for (int index = 1; index < ISSUES; index++) begin
+      if (issue[index-1]) coefficient_next |= issue_coefficient[index];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_ahead <= '0;
+    end else begin
+      coefficient_ahead <= coefficient_next;
+    end
+  end
+
+  assign coefficient = issue[ISSUE_B0_LEFT] ? issue_coefficient[ISSUE_B0_LEFT] : coefficient_ahead;
+
+  always_comb begin
     multiplicand = '0;
     if (use_x_left) multiplicand |= x_left;
     if (use_x_right) multiplicand |= x_right;

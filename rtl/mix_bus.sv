@@ -26,9 +26,6 @@ module mix_bus
   localparam int SCALED_WIDTH = SUM_WIDTH - FRACTION_BITS;
   localparam int ROWS = DIGITS + 1;
 
-  localparam logic [3:0] FIRST_PHASE = 4'(MIX_ACCUMULATE_EDGE % FRAME_CYCLES);
-  localparam logic [3:0] OUTPUT_PHASE = 4'(EQ_INPUT_EDGE % FRAME_CYCLES);
-
   localparam logic [SUM_WIDTH-1:0] ROUND = SUM_WIDTH'(1) << (FRACTION_BITS - 1);
   localparam logic [SAMPLE_WIDTH-1:0] SAMPLE_MAX = {1'b0, {(SAMPLE_WIDTH-1){1'b1}}};
   localparam logic [SAMPLE_WIDTH-1:0] SAMPLE_MIN = {1'b1, {(SAMPLE_WIDTH-1){1'b0}}};
@@ -47,6 +44,8 @@ module mix_bus
   localparam logic [PRODUCT_WIDTH-1:0] SIGN_CORRECTION = sign_correction();
 
   logic [STEMS-1:0]  stem_select;
+  logic              round_load;
+  logic              output_load;
   logic [DIGITS-1:0] digit_one;
   logic [DIGITS-1:0] digit_two;
   logic [DIGITS-1:0] digit_negate;
@@ -63,6 +62,19 @@ module mix_bus
     end
   end
 
+  // accumulator and EQ input loads
+  // Both are decoded from the phase a cycle ahead, because each drives every
+  // bit of both lanes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_load <= 1'b0;
+      output_load <= 1'b0;
+    end else begin
+      round_load <= phase == 4'((MIX_ACCUMULATE_EDGE - 2) % FRAME_CYCLES);
+      output_load <= phase == 4'((EQ_INPUT_EDGE - 1) % FRAME_CYCLES);
+    end
+  end
+
   // Booth digits of the sample
   assign booth_bits = {fir_value, 1'b0};
 
@@ -75,6 +87,8 @@ module mix_bus
   end
 
   for (genvar bus = 0; bus < BUSES; bus++) begin : lane
+    logic [GAIN_WIDTH-1:0]     gain_next;
+    logic [GAIN_WIDTH-1:0]     gain_ahead;
     logic [GAIN_WIDTH-1:0]     stem_gain;
     logic [MULTIPLE_WIDTH-1:0] partial [DIGITS];
     logic [PRODUCT_WIDTH-1:0]  rows [ROWS];
@@ -89,21 +103,31 @@ module mix_bus
     logic [PRODUCT_WIDTH-1:0]  product;
     logic [SUM_WIDTH-1:0]      extended_product;
     logic [SUM_WIDTH-1:0]      accumulator;
-    logic [SUM_WIDTH-1:0]      addend;
     logic [SUM_WIDTH-1:0]      total;
     logic [SCALED_WIDTH-1:0]   scaled;
     logic [SAMPLE_WIDTH-1:0]   saturated;
     logic [SAMPLE_WIDTH-1:0]   eq_input;
 
     // gain of the current stem
-    // The gain comes straight from the register file, so a gain applied at E4
-    // already reaches stem 0 at E5.
+    // Each gain bit fans out to every Booth row, so the gains of stems 1 to 7
+    // are selected a cycle early into a register. Stem 0 takes its gain straight
+    // from the register file, so that a gain applied at E4 still reaches it at E5.
     always_comb begin
-      stem_gain = '0;
-      for (int stem = 0; stem < STEMS; stem++) begin
-        stem_gain |= gain[stem][bus] & {GAIN_WIDTH{stem_select[stem]}};
+      gain_next = '0;
+      for (int stem = 1; stem < STEMS; stem++) begin
+        gain_next |= gain[stem][bus] & {GAIN_WIDTH{stem_select[stem-1]}};
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_ahead <= '0;
+      end else begin
+        gain_ahead <= gain_next;
+      end
+    end
+
+    assign stem_gain = stem_select[0] ? gain[0][bus] : gain_ahead;
 
     // partial products
     always_comb begin
@@ -164,15 +188,18 @@ module mix_bus
     end
 
     // accumulate, starting with the rounding constant at stem 0
-    // The same sum, taken at E14 with the eighth product, feeds the EQ input.
+    // The constant is loaded in the cycle before stem 0 arrives, so that no
+    // select sits between the adder and the EQ input register. The same sum,
+    // taken at E14 with the eighth product, feeds the EQ input.
     assign extended_product = {{(SUM_WIDTH-PRODUCT_WIDTH){product[PRODUCT_WIDTH-1]}}, product};
-    assign addend = (phase == FIRST_PHASE) ? ROUND : accumulator;
-    assign total = addend + extended_product;
+    assign total = accumulator + extended_product;
     assign scaled = total[SUM_WIDTH-1:FRACTION_BITS];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         accumulator <= '0;
+      end else if (round_load) begin
+        accumulator <= ROUND;
       end else begin
         accumulator <= total;
       end
@@ -193,7 +220,7 @@ module mix_bus
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         eq_input <= '0;
-      end else if (phase == OUTPUT_PHASE) begin
+      end else if (output_load) begin
         eq_input <= frame_muted ? '0 : saturated;
       end
     end

@@ -2,10 +2,10 @@
 //
 // In an unmuted frame every table is read once per stem, at E1 to E8, with the
 // address taken from the stem's history through a mux whose select is a
-// registered one-hot stem count. Ring accesses come from the register file at
-// the apply edge and only in muted frames, so the two never meet. The read
-// registers sit right at the SRAM outputs and are clocked only in the cycle
-// after an access.
+// registered one-hot stem count. Ring accesses are decided by the register file
+// at the apply edge, registered here and taken by the SRAM one edge later, only
+// in muted frames, so the two never meet. The read registers sit right at the
+// SRAM outputs and are clocked only in the cycle after an access.
 module table_bank
   import hapuku_pkg::*;
 (
@@ -26,7 +26,7 @@ module table_bank
 
   logic [STEMS-1:0] stem_select;
   logic             stream_read;
-  logic             ring_access;
+  logic             ring_read_any;
   logic             capture_enable;
   logic             capture_clk;
   logic [2:0]       rdata_index;
@@ -34,10 +34,14 @@ module table_bank
   logic [TABLES-1:0][TABLE_ENTRY_WIDTH-1:0] stream_addr;
   logic [TABLES-1:0][TABLE_WIDTH-1:0]       sram_rdata;
   logic [TABLES-1:0]                        ring_select;
+  logic [TABLES-1:0]                        ring_write;
+  logic [TABLES-1:0]                        ring_read;
   logic [TABLES-1:0]                        sram_men;
   logic [TABLES-1:0]                        sram_wen;
   logic [TABLES-1:0]                        sram_ren;
   logic [TABLES-1:0][TABLE_ENTRY_WIDTH-1:0] sram_addr;
+  logic [TABLE_ENTRY_WIDTH-1:0]             ring_entry;
+  logic [TABLE_WIDTH-1:0]                   ring_wdata;
 
   // stem select, high in the cycle that ends at E1+s
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,7 +55,41 @@ module table_bank
   end
 
   assign stream_read = (|stem_select) && !frame_muted;
-  assign ring_access = table_write || table_read;
+
+  // ring command registers
+  // The SRAM pins are far from the register file and need a long setup, so the
+  // command is registered here and the pins see only flops and the address mux.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_select <= '0;
+      ring_write <= '0;
+      ring_read <= '0;
+      ring_read_any <= 1'b0;
+    end else begin
+      for (int table_number = 0; table_number < TABLES; table_number++) begin
+        ring_select[table_number] <= (table_write || table_read) && table_index == 3'(table_number);
+        ring_write[table_number] <= table_write && table_index == 3'(table_number);
+        ring_read[table_number] <= table_read && table_index == 3'(table_number);
+      end
+      ring_read_any <= table_read;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_entry <= '0;
+    end else if (table_write || table_read) begin
+      ring_entry <= table_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_wdata <= '0;
+    end else if (table_write) begin
+      ring_wdata <= table_wdata;
+    end
+  end
 
   // history address mux
   always_comb begin
@@ -68,11 +106,10 @@ module table_bank
   // never write a table.
   always_comb begin
     for (int table_number = 0; table_number < TABLES; table_number++) begin
-      ring_select[table_number] = ring_access && (table_index == 3'(table_number));
       sram_men[table_number] = !scan_en && (stream_read || ring_select[table_number]);
-      sram_wen[table_number] = ring_select[table_number] && table_write;
-      sram_ren[table_number] = stream_read || (ring_select[table_number] && table_read);
-      sram_addr[table_number] = ring_access ? table_entry : stream_addr[table_number];
+      sram_wen[table_number] = ring_write[table_number];
+      sram_ren[table_number] = stream_read || ring_read[table_number];
+      sram_addr[table_number] = ring_select[table_number] ? ring_entry : stream_addr[table_number];
     end
   end
 
@@ -83,7 +120,7 @@ module table_bank
       .wen(sram_wen[table_number]),
       .ren(sram_ren[table_number]),
       .addr(sram_addr[table_number]),
-      .wdata(table_wdata),
+      .wdata(ring_wdata),
       .rdata(sram_rdata[table_number])
     );
   end
@@ -95,7 +132,7 @@ module table_bank
     if (!rst_n) begin
       capture_enable <= 1'b0;
     end else begin
-      capture_enable <= stream_read || table_read;
+      capture_enable <= stream_read || ring_read_any;
     end
   end
 

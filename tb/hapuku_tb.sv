@@ -1241,6 +1241,14 @@ module hapuku_tb;
     reset_register_model();
   endtask
 
+  // waits at a falling clk edge until the next rising edge has the given frame phase
+  task automatic wait_phase(input int phase);
+    @(negedge clk);
+    while ((edge_count + 1 - e0_edge[frame_count - 1] + 120) % 12 != phase) begin
+      @(negedge clk);
+    end
+  endtask
+
   task automatic ring_reset_assert();
     @(negedge ring_clk);
     #2;
@@ -1532,6 +1540,30 @@ module hapuku_tb;
     silence_start();
   endtask
 
+  // a core reset taken at one frame phase, and register traffic before the next lock
+  task automatic unlocked_window(input int phase);
+    wait_phase(phase);
+    #1;
+    rst_n = 1'b0;
+    awaiting_lock = 1'b0;
+    first_launch_edge = -1;
+    silence_on = 1'b0;
+    stems_on = 1'b0;
+    wait_ring_cycles(3);
+    core_reset_release();
+    wait_ring_cycles(4);
+    write_register(ADDR_CONTROL, 32'h0);
+    check_register(ADDR_CONTROL, 32'h2, "CONTROL unmuted before the lock");
+    write_register(ADDR_CONTROL, 32'h1);
+    check_status_now(32'h0, "STATUS before the lock");
+    wait_ring_cycles(10);
+    stems_on = 1'b1;
+    wait_frame(frame_count + 4);
+    silence_start();
+    check_launch_phase();
+    check_status_now(STATUS_LOCKED, "STATUS after the lock");
+  endtask
+
   task automatic run_ring_rate();
     int start;
     int id;
@@ -1644,6 +1676,13 @@ module hapuku_tb;
       check_register(ADDR_GAIN + 12'(position), 32'h0, "write in flight at a core reset");
     end
     check_reset_values("after the core resets");
+
+    // core resets at the mute phase and at the launch phase, the stems held back
+    // Before lock there is no frame edge, so neither a mute change nor a launch may
+    // happen, whatever phase the frame timer was at when the reset came.
+    unlocked_window(0);
+    unlocked_window(launch_phase % 12);
+    check_reset_values("after locks with register traffic before them");
   endtask
 
   // randomized register traffic while muted
