@@ -12,11 +12,24 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
-RTL := $(wildcard rtl/*.sv)
-SDC := $(wildcard constraints/*.sdc constraints/common/*.sdc)
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc constraints/common/*.sdc))
 COMMON := flow/settings.tcl flow/openroad.tcl
 
-.PHONY: all synth floorplan pdn scan place clean
+# Content stamps
+# A stage depends on a stamp that holds the hash of its inputs, and the stamp
+# is rewritten only when that hash changes. A new checkout gives every file a
+# new date while the build area under /var/cache survives, so dates alone would
+# rerun the whole flow. Each stamp also hashes the previous stage's output, and
+# its rule runs after that stage is up to date.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan pdn scan place clean FORCE
+.DELETE_ON_ERROR:
 
 all: place
 
@@ -26,25 +39,47 @@ pdn: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/synth/$(DESIGN).v: flow/synth.tcl flow/settings.tcl $(RTL)
+FORCE:
+
+$(BUILD)/synth/inputs.md5: FORCE
+	$(call stamp,flow/synth.tcl flow/settings.tcl $(RTL))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.md5
 	mkdir -p $(@D)
 	$(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
 
-$(BUILD)/floorplan/$(DESIGN).odb: flow/floorplan.tcl $(COMMON) $(SDC) $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/floorplan/inputs.md5: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,flow/floorplan.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.md5
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/pdn/$(DESIGN).odb: flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
+$(BUILD)/pdn/inputs.md5: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,flow/pdn.tcl $(COMMON) $<)
+
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.md5
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
 
-$(BUILD)/scan/$(DESIGN).odb: flow/scan.tcl scripts/scan_chains.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
+$(BUILD)/scan/inputs.md5: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	$(call stamp,flow/scan.tcl scripts/scan_chains.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.md5
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/scan.log flow/scan.tcl
 
-$(BUILD)/place/$(DESIGN).odb: flow/place.tcl $(COMMON) $(SDC) $(BUILD)/scan/$(DESIGN).odb
+$(BUILD)/place/inputs.md5: $(BUILD)/scan/$(DESIGN).odb FORCE
+	$(call stamp,flow/place.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.md5
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/place.log flow/place.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place
+
+# clock tree to layout
+-include flow/back.mk
+-include flow/checks.mk
+include flow/ci.mk

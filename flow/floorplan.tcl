@@ -14,14 +14,17 @@ link_design $design
 read_constraints $func_sdc
 
 # Outline
-# The first full synthesis gave 568,500 um2 of standard cells. We allow 15% for
-# scan flops, the clock tree and repair, and aim at 51% utilization of what the
-# eight SRAMs (395,908 um2) leave free:
-#   core area = 568,500 x 1.15 / 0.51 + 395,908 = 1,677,900 um2
-# As a 1.6:1 rectangle that is 1638.5 x 1024.1 um, rounded up to whole sites
+# This netlist has 445,292 um2 of standard cells. Placement, with the scan
+# flops, tie cells, buffers and setup repair, grew it by 25.7% to 559,550 um2
+# (run 004). We allow 6% more for the clock tree and the hold repair, which
+# puts a delay cell at most SRAM inputs, so the routed cells come to
+#   445,292 x 1.257 x 1.06 = 593,100 um2
+# At 51% of what the eight SRAMs (395,908 um2) leave free:
+#   core area = 593,100 / 0.51 + 395,908 = 1,558,900 um2
+# As a 1.6:1 rectangle that is 1579.3 x 987.1 um, rounded to whole sites
 # (0.48 um) and rows (3.78 um).
-set core_width 1638.72
-set core_height 1024.38
+set core_width 1579.20
+set core_height 986.58
 set margin_x 10.08
 set margin_y 11.34
 set core_left $margin_x
@@ -46,9 +49,13 @@ make_tracks TopMetal2
 # and north core edges, strip B sits east of a column for the read registers
 # and the FIR tree. The SRAMs of a pair face each other across a channel, so
 # the upper one is R0 (pins on its bottom edge) and the lower one MX.
+# Strip A's channels open only to the east, and each carries the address,
+# write data, read data and control of two SRAMs besides their read
+# registers, so they are 24 rows wide. With 75.6 um the east mouth of the
+# lower one still overflowed in global routing.
 set sram_width 416.64
 set sram_height 118.78
-set channel 50.4
+set channel 90.72
 set column 180.48
 set halo 2.0
 

@@ -9,9 +9,25 @@ open_stage scan
 set block [ord::get_db_block]
 set failures {}
 
+# routing layers
+# The routability-driven placement asks the global router, so the layers and
+# their adjustments are set first.
+set_routing_layers -signal $global_route_layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # global placement
 # The scan stage's placement is the starting point.
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.62
+
+# The scan stage holds the read registers in front of their SRAM pins until
+# here.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # The scan enable and scan mode are constant in the functional constraints, and
 # the repair commands skip constant nets, so scan_en would keep one buffer for
@@ -33,6 +49,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # legalization
 detailed_placement
+
+# setup repair, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max > $out/before_repair.rpt
+report_tns -max >> $out/before_repair.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout} >> $out/before_repair.rpt
+repair_timing -setup -repair_tns 100 -max_utilization 70
+detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
   lappend failures "illegal placement: $message"
@@ -46,8 +70,31 @@ report_tns -max >> $out/timing.rpt
 report_worst_slack -min >> $out/timing.rpt
 report_checks -path_delay max -group_path_count 10 -format end >> $out/timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} >> $out/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
 report_design_area > $out/area.rpt
-report_cell_usage -file $out/cells.rpt
+
+# utilization of the area left by the SRAMs
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_box [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core_box dx]] * [ord::dbu_to_microns [$core_box dy]]}]
+set report [open $out/utilization.rpt w]
+puts $report [format "core           %.0f um2" $core_area]
+puts $report [format "SRAM area      %.0f um2" $sram_area]
+puts $report [format "cell area      %.0f um2" $cell_area]
+puts $report [format "utilization    %.1f%% of the core left by the SRAMs" [expr {100.0 * $cell_area / ($core_area - $sram_area)}]]
+close $report
+puts [exec cat $out/utilization.rpt]
+report_cell_usage -verbose -file $out/cells.rpt
 puts [exec head -8 $out/timing.rpt]
 
 # unconstrained endpoints and other gaps in the constraints
@@ -93,9 +140,7 @@ foreach net {VDD VSS} {
 }
 
 # congestion
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers 0.3
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 
 # picture
 if {[catch {save_image -resolution 1.0 $out/place.png} message]} {
@@ -112,3 +157,4 @@ if {[llength $failures] > 0} {
 
 write_db $out/$design.odb
 write_def $out/$design.def
+write_verilog $out/$design.v

@@ -28,3 +28,10 @@ set shift_sdc constraints/shift.sdc
 set signal_layers Metal2-Metal5
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
+
+# The global router blocks its top layer over any macro whose obstructions
+# reach the layer below, which took every Metal5 track over the SRAMs. It is
+# therefore given TopMetal1 as its top layer, with no capacity there, so that
+# Metal5 keeps its tracks over the strips. Signals still end at Metal5.
+set global_route_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 1.0}

@@ -10,3 +10,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 set_max_fanout 8 [current_design]
+
+# The kit allows 2.5 ns transitions, and placement then left weak gates driving
+# long wires at 2.4 ns on the worst paths. A tenth of the core clock period
+# makes the repair buffer them.
+set_max_transition 0.75 [current_design]

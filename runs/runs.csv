@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilization_pct,note
+001,2026-12-20,03f9255,place,-1.24,-23.67,-0.14,1553,,548646,42.8,first placement; outline sized for the two-section netlist; no setup repair; Metal5 lost over the SRAMs in global route
+002,2026-12-20,7b435d6+changes,place,0.01,0.00,-0.26,84,,555052,47.2,outline from run 001; Metal5 kept over the SRAMs; setup repair at placement; overflow at the east mouth of strip A's lower channel
+003,2026-12-20,7277a1a+changes,place,0.00,0.00,-0.42,0,,555442,48.2,outline from run 002; channels 75.6 um; RTL with the registered table port and early operand selects
+004,2026-12-20,7277a1a+changes,place,0.09,0.00,-0.25,0,,559550,48.6,0.75 ns transition limit in the constraints; the electrical repair buffers long wires
+005,2026-12-20,7277a1a+changes,place,0.14,0.00,-0.43,10,,561657,48.3,outline derived again from run 004; read registers of strip A's lower pair placed up to 350 um away
+006,2026-12-20,7277a1a+changes,place,0.11,0.00,-0.45,85,,562551,48.4,read registers fixed at their SRAM pins in the placement stage; chains still ordered on the old positions
+007,2026-12-20,7277a1a+changes,place,0.05,0.00,-0.42,117,,559741,48.2,read registers placed in the scan stage before the chain order; channels still 75.6 um
+008,2026-12-20,7277a1a+changes,place,0.24,0.00,-0.43,0,,562058,48.4,channels 90.72 um with the read registers at their SRAM pins; outline 1579.20 x 986.58 um
