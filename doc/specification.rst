@@ -517,7 +517,7 @@ Step                                                    Worst case
 write pointer through two ``clk`` flops                 3 cycles, 22.1 ns
 command register ahead of the decoder                   1 cycle, 7.4 ns
 wait for the next apply edge                            12 cycles, 88.6 ns
-table access, read register and answer                 3 cycles, 22.1 ns
+table access, read register and answer                  3 cycles, 22.1 ns
 total in the core domain                                140.3 ns
 first ``ring_clk`` flop after that (one edge late if    R+4 or R+5
 metastable)
@@ -579,6 +579,84 @@ core registers, balanced to within one flop, and chain 7 holds the ring-domain
 registers. The flow replaces the flops after synthesis and stitches the chains by
 placement. No chain ends on a synchronizer's first stage. Each ``scan_out`` is
 gated by ``scan_en``, so it is constant in the functional mode.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with its long side west to east. Utilization is
+the placed standard-cell area (clock tree and repair buffers included, fill and
+decap left out) over the core area less the SRAMs' 395,908 um2, and the base is
+sized for 51% once routed:
+
+    core area = A_routed / 0.51 + 395,908 um2
+
+This RTL synthesizes to 445,292 um2 of standard cells. Placement adds 25.7% (scan
+flops about 12.5%, tie cells 2.5%, buffers and setup repair about 10.5%, measured
+in run 004), and we allow 6% more for the clock trees and the hold repair at the
+SRAM inputs. That gives A_routed = 445,292 x 1.257 x 1.06 = 593,100 um2 and a core
+of 1,558,900 um2, so 1579.20 x 986.58 um after rounding to sites (0.48 um) and rows
+(3.78 um). The die adds a margin of about 10 um all round (1599.36 x 1009.26 um).
+The routed run replaces the 6% allowance by a measurement.
+
+::
+
+                         north: no pins
+   +--------------------------------------------------------------+
+   |[T0 ]  tree  [T4 ]                                             |
+   |[T1 ] column [T5 ]        EQ section        requantizers      |
+   |[T2 ]        [T6 ]                                     output E
+   |[T3 ]        [T7 ]                                            |
+   W history   mixer      core registers    ring slave            |
+   +--------------------------------------------------------------+
+                   south: ring and scan pins
+
+The SRAMs stand in two strips of four in the north-west corner. Strip A is flush
+with the west and north core edges, and strip B stands east of a column for the
+FIR tree. In each strip the two SRAMs of a pair face each other across a channel
+(the upper one in R0 with its pins on the bottom edge, the lower one mirrored),
+so all pins of a pair open onto one channel. The channels are 90.72 um (24 rows)
+wide, because strip A's channels open only to the east and carry the address,
+write data, read data and control of two SRAMs. Narrower channels (50.4, 64.3
+and 75.6 um) overflowed at that mouth in global routing. The read registers
+stand in the first rows at each SRAM's pin edge, within 150 um of their pins.
+The strips are 656.6 um tall, which leaves a band of 330 um below them for the
+history, the mixer, the core registers and the ring slave. The EQ section and
+the requantizers fill the east part and end at the output pins on the east edge.
+
+Stems, ``clk`` and ``rst_n`` are on the west edge below strip A, the master
+outputs on the east edge, and the ring and scan ports on the south edge. The
+north edge has no pins. Signals route on Metal1 to Metal5 and cross the strips
+on Metal5, which the SRAMs leave free. Note that the global router is given
+TopMetal1 as its top layer with no capacity, because with Metal5 on top it
+copies the SRAMs' Metal4 obstructions onto Metal5 (run 002 records the test).
+Pin positions and SRAM placement are fixed at the base RTL freeze, and the final
+revision keeps them.
+
+Power
+-----
+
+VDD and VSS. The SRAMs' VDD! and VDDARRAY! join VDD. Metal1 rails follow the cell
+rows. TopMetal1 straps (4 um wide at a 75.6 um pitch) run north to south over the
+whole core, carry the block's supply pins, and reach the rails through via stacks.
+Over each SRAM, Metal5 straps (2 um at a 24 um pitch) cross its upright Metal4
+supply pins and join the TopMetal1 straps. Metal5 straps over the rows are left
+out, because where they cross a rail of the other net they block its via stack.
+TopMetal2 is left to the chip. The static IR drop must stay within 3% of the
+supply on each rail, fed where the chip's TopMetal2 rails cross the TopMetal1
+straps.
+
+Size and the final revision
+---------------------------
+
+The first full synthesis gave 39,806 cells with two EQ sections per bus, about
+8,000 of them per section. One section per bus gives 31,408 cells, nearest the
+planned 31,500, so ``EQ_SECTIONS`` is 1.
+
+The final revision must land near 55% and never above 56% in the base's outline.
+From 51%, the drop may therefore add at most 56 / 51 - 1 = 9.8% of the base's
+cell area, and we hold it to 9.5% to leave room for the repair that the new
+logic brings. Its trial synthesis adds 7.3% (crossfade document), which would
+place the final revision at about 54.7%.
 
 Reference model
 ---------------
