@@ -7,3 +7,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 006,2026-12-20,7277a1a+changes,place,0.11,0.00,-0.45,85,,562551,48.4,read registers fixed at their SRAM pins in the placement stage; chains still ordered on the old positions
 007,2026-12-20,7277a1a+changes,place,0.05,0.00,-0.42,117,,559741,48.2,read registers placed in the scan stage before the chain order; channels still 75.6 um
 008,2026-12-20,7277a1a+changes,place,0.24,0.00,-0.43,0,,562058,48.4,channels 90.72 um with the read registers at their SRAM pins; outline 1579.20 x 986.58 um
+101,2026-12-20,7277a1a+changes,cts,0.05,0.00,0.05,,,594234,51.6,placement of run 004; 8x buffer trees with 78 early leaf nets delayed; 193 SRAM hold delay cells; setup and hold repair at both corners
+102,2026-12-20,7277a1a+changes,route (global),0.03,0.00,0.03,51,,,,run 101's database; 608 SRAM antenna diodes; 51 gcells over capacity in strip A's lower channel; repair on global-route parasitics; stopped in antenna repair (GRT-0232) before detailed routing

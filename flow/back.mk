@@ -1,0 +1,55 @@
+# Back end: clock trees, routing, final database, layout, views and sign-off
+# Included by the Makefile, whose content stamps each stage uses as well.
+
+KLAYOUT := klayout -zz
+VIEW_CORNERS := slow fast
+
+# the project's own checks, as targets of their makefile, run before the sign-off tool
+OWN_CHECKS := checks
+OWN_CHECKS_MAKEFILE := flow/checks.mk
+
+.PHONY: cts route finish gds views signoff clean_back
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/cts/inputs.md5: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,flow/cts.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.md5
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+
+$(BUILD)/route/inputs.md5: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/route.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.md5
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/route.log flow/route.tcl
+
+# The DEF, both netlists and the SPEF are written with the final database.
+$(BUILD)/final/inputs.md5: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,flow/finish.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.md5
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
+
+$(BUILD)/final/$(DESIGN).gds: scripts/stream_gds.py $(BUILD)/final/$(DESIGN).odb
+	$(KLAYOUT) -r scripts/stream_gds.py -rd design=$(DESIGN) -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ \
+	  > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+	tail -3 $(@D)/stream.log
+
+$(BUILD)/views/$(DESIGN)_%.lib: flow/views.tcl $(COMMON) $(SDC) $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
+
+signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
+	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) $(check) &&) true
+	signoff run signoff/$(DESIGN).toml
+
+clean_back:
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views

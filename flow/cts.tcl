@@ -1,0 +1,234 @@
+# Clock trees, port budgets on the built tree, setup and hold repair at both corners
+
+source flow/openroad.tcl
+
+set out $build/cts
+file mkdir $out
+
+open_stage place
+set block [ord::get_db_block]
+set failures {}
+
+# setup and hold summary at both corners
+proc report_corners {file} {
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set worst [sta::worst_slack -$check -scene $corner]
+      set total [sta::total_negative_slack -$check -scene $corner]
+      puts $channel [format "%-5s %s worst %8.3f ns  total %10.3f ns" $corner [dict get {max setup min hold} $check] $worst $total]
+    }
+  }
+  close $channel
+}
+
+# clock trees
+# The kit's fanout limit of 8 holds on the clock nets too, so leaf clusters
+# take at most eight sinks. The kit has no clock buffers, so the trees use the
+# plain ones. With the 16x buffer in the list or as the root, the builder
+# used it for every upper level, which added 9,000 um2 and gained no skew.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_8} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 200 \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# legalize the tree buffers
+detailed_placement
+write_db $out/tree.odb
+
+# early leaves
+# The tree builder balances the gated branches only roughly, and some leaf
+# clusters of the free branch come out over 0.4 ns ahead of the last gated
+# registers. Each leaf net whose first register is more than 0.35 ns ahead of
+# the latest one gets one more buffer, in at most two rounds.
+set spread_bound 0.35
+set_propagated_clock [get_clocks clk]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set leaves {}
+  set latest 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_name [get_property $pin clocks]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $leaves $net] || $arrival < [dict get $leaves $net]} {
+      dict set leaves $net $arrival
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set delayed 0
+  dict for {net earliest} $leaves {
+    if {$earliest >= $latest - $spread_bound} {
+      continue
+    }
+    set name [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+      -buffer_name early_leaf_${round}_$delayed -net_name early_leaf_net_${round}_$delayed
+    incr delayed
+  }
+  puts "early leaves, round $round: $delayed delayed, latest register at [format %.3f $latest] ns"
+  if {$delayed == 0} {
+    break
+  }
+}
+detailed_placement
+
+# port budgets on the built tree
+# The port delays refer to the register nearest the mean clock arrival, which
+# is only known now, so the functional constraints are read again.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+report_clock_skew -setup > $out/skew.rpt
+report_clock_skew -hold >> $out/skew.rpt
+report_clock_latency > $out/latency.rpt
+report_corners $out/before_repair.rpt
+puts [exec cat $out/before_repair.rpt]
+
+# SRAM input hold
+# The SRAM inputs need 0.85 to 1.0 ns of hold at the slow corner, more than
+# any register path here. Every address, data and control pin that misses it
+# gets a delay cell, and the timing repair below only trims what is left. A
+# net that feeds several such pins (the write data goes to all eight SRAMs)
+# gets one cell at its driver for all of them, and a net with one such pin
+# gets its cell at the pin, to keep the channels in front of the pins clear.
+# Pins with less than 1.5 ns of setup slack are left to the repair, because
+# the table command's address and write enable reach the same pins over a
+# long path and a delay cell would slow both.
+set sram_inputs {A_ADDR* A_DIN* A_WEN A_REN A_MEN}
+set delay_cell sg13g2_dlygate4sd3_1
+set short_pins {}
+set sram_pin_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pattern $sram_inputs {
+    foreach pin [get_pins -quiet "[$inst getName]/$pattern"] {
+      incr sram_pin_count
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold eq "INF" || $setup eq "INF" || $hold >= 0.1 || $setup < 1.5} {
+        continue
+      }
+      dict lappend short_pins [[sta::sta_to_db_pin $pin] getNet] $pin
+    }
+  }
+}
+set delay_count 0
+dict for {net pins} $short_pins {
+  if {[llength $pins] > 1} {
+    set anchor [$net getFirstOutput]
+  } else {
+    set anchor [sta::sta_to_db_pin [lindex $pins 0]]
+  }
+  lassign [$anchor getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
+    -buffer_name sram_hold_$delay_count -net_name sram_hold_net_$delay_count
+  incr delay_count
+}
+puts "SRAM input hold: $delay_count delay cells for [llength [concat {*}[dict values $short_pins]]] of $sram_pin_count pins"
+detailed_placement
+estimate_parasitics -placement
+
+# timing repair at both corners
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+# legalization
+# Legalizing moves cells that the repair had placed, so one more round of
+# both repairs follows on the legal placement.
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
+  lappend failures "illegal placement: $message"
+}
+
+# reports
+estimate_parasitics -placement
+report_corners $out/timing.rpt
+set timing $out/paths.rpt
+report_clock_skew -setup > $timing
+report_clock_skew -hold >> $timing
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $timing
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+set channel [open $out/area.rpt w]
+puts $channel $area
+close $channel
+report_cell_usage -file $out/cells.rpt
+puts [exec cat $out/timing.rpt]
+
+# port registers against the mean arrival
+# The registers on port paths must sit near the mean clock arrival, because
+# the port budgets count from there. The scan enable and mode are held by
+# case analysis and reach every flop, so they are left out.
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] in {scan_en scan_mode}} {
+    continue
+  }
+  foreach cell [get_fanout -from $port -flat -only_cells -endpoints_only] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set report [open $out/port_registers.rpt w]
+foreach clock {clk ring_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set worst 0.0
+  dict for {pin corners} $pins {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      set offset [expr {abs($time - [dict get $means $corner]) * 1e9}]
+      if {$offset > $worst} {
+        set worst $offset
+      }
+    }
+  }
+  set mean_text {}
+  dict for {corner time} $means {
+    lappend mean_text [format "%s %.3f ns" $corner [expr {$time * 1e9}]]
+  }
+  puts $report [format "%-9s mean arrival %s, port registers at most %.3f ns from it" $clock [join $mean_text ", "] $worst]
+}
+close $report
+puts [exec cat $out/port_registers.rpt]
+
+if {[llength $failures] > 0} {
+  write_db $out/$design.failed.odb
+  foreach failure $failures {
+    puts "FAILED $failure"
+  }
+  utl::error FLW 30 "clock tree checks failed"
+}
+
+write_db $out/$design.odb

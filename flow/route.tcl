@@ -1,0 +1,149 @@
+# Routing: SRAM antenna diodes, global route with repair, antennas, detailed route, fill
+
+source flow/openroad.tcl
+
+set out $build/route
+file mkdir $out
+
+open_stage cts
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $func_sdc
+set block [ord::get_db_block]
+set failures {}
+
+# setup and hold summary at both corners
+proc report_corners {file} {
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set worst [sta::worst_slack -$check -scene $corner]
+      set total [sta::total_negative_slack -$check -scene $corner]
+      puts $channel [format "%-5s %s worst %8.3f ns  total %10.3f ns" $corner [dict get {max setup min hold} $check] $worst $total]
+    }
+  }
+  close $channel
+}
+
+# SRAM antenna diodes
+# The SRAM's abstract has no antenna areas, so the router cannot see the
+# gates behind its inputs nor the gates that its outputs drive. A diode goes
+# beside every SRAM signal pin and every cell input on an SRAM output net.
+# Pins held by a tie cell within a few microns need none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set protected {}
+    if {[$iterm isInputSignal]} {
+      lappend protected $iterm
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend protected $load
+        }
+      }
+    }
+    foreach target $protected {
+      lassign [$target getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master "sram_antenna_$diode_count"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diode_count
+    }
+  }
+}
+puts "SRAM antenna diodes: $diode_count"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# global route
+# Layers and adjustments as at placement, with signals ending at Metal5. The
+# tree, delay cells and hold buffers in strip A's lower channel leave about 50
+# gcells there one track over, which neither more iterations nor a lower
+# Metal2 adjustment cleared. Global routing therefore goes on with the
+# overflow, reports the count and leaves it to the detailed router.
+set_routing_layers -signal $global_route_layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+  set overflow [regexp -all -line {^violation type:} [exec cat $out/congestion.rpt]]
+}
+puts "global route: $overflow gcells over capacity"
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+report_corners $out/grt_before_repair.rpt
+puts [exec cat $out/grt_before_repair.rpt]
+
+# The repair stopped at once with EST-0104 after the report above, so the
+# estimate is repeated right before it.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_incremental.rpt
+
+# antennas
+# The repair reroutes its nets incrementally and stopped with GRT-0232 on the
+# channel's overflow, so it is allowed the same congestion as the global route.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+check_antennas -report_file $out/antenna_grt.rpt
+
+estimate_parasitics -global_routing
+report_corners $out/grt_timing.rpt
+puts [exec cat $out/grt_timing.rpt]
+write_db $out/grt.odb
+
+# detailed route
+set_thread_count $threads
+detailed_route \
+  -top_routing_layer Metal5 \
+  -output_drc $out/drc.rpt \
+  -verbose 1
+set drc_count 0
+if {[file exists $out/drc.rpt]} {
+  set drc_count [regexp -all -line {^\s*violation type:} [exec cat $out/drc.rpt]]
+}
+puts "router DRC markers: $drc_count"
+if {$drc_count > 0} {
+  lappend failures "$drc_count DRC markers after detailed routing"
+}
+check_antennas -report_file $out/antenna.rpt
+write_db $out/drt.odb
+
+# fill
+# Plain fill only, since the decap cells break M1.b next to routed Metal1.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
+  lappend failures "illegal placement: $message"
+}
+
+if {[llength $failures] > 0} {
+  write_db $out/$design.failed.odb
+  foreach failure $failures {
+    puts "FAILED $failure"
+  }
+  utl::error FLW 40 "routing checks failed"
+}
+
+write_db $out/$design.odb
