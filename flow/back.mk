@@ -8,10 +8,11 @@ VIEW_CORNERS := slow fast
 OWN_CHECKS := checks
 OWN_CHECKS_MAKEFILE := flow/checks.mk
 
-.PHONY: cts route finish gds views signoff clean_back
+.PHONY: cts route droute finish gds views signoff clean_back
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+droute: $(BUILD)/droute/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
@@ -31,7 +32,14 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.md5
 	$(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
 # The DEF, both netlists and the SPEF are written with the final database.
-$(BUILD)/final/inputs.md5: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/droute/inputs.md5: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,flow/droute.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.md5
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/droute.log flow/droute.tcl
+
+$(BUILD)/final/inputs.md5: $(BUILD)/droute/$(DESIGN).odb FORCE
 	$(call stamp,flow/finish.tcl $(COMMON) $(SDC) $<)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.md5
@@ -52,4 +60,4 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN).toml
 
 clean_back:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/droute $(BUILD)/final $(BUILD)/views

@@ -8,7 +8,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 PLACE_DB ?= $(BUILD)/place/$(DESIGN).odb
 CTS_DB ?= $(BUILD)/cts/$(DESIGN).odb
-ROUTE_DB ?= $(BUILD)/route/$(DESIGN).odb
+ROUTE_DB ?= $(BUILD)/final/$(DESIGN).odb
 
 # The placed design sits below the routed target of 51% by the growth still
 # to come from the clock tree, hold repair and timing repair (up to about 11%),

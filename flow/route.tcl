@@ -1,4 +1,4 @@
-# Routing: SRAM antenna diodes, global route with repair, antennas, detailed route, fill
+# Global routing: SRAM antenna diodes, global route with repair, antennas
 
 source flow/openroad.tcl
 
@@ -75,12 +75,14 @@ estimate_parasitics -placement
 # tree, delay cells and hold buffers in strip A's lower channel leave about 50
 # gcells there one track over, which neither more iterations nor a lower
 # Metal2 adjustment cleared. Global routing therefore goes on with the
-# overflow, reports the count and leaves it to the detailed router.
+# overflow, reports the count and leaves it to the detailed router. Ten
+# congestion iterations save most of the stage's time: the default fifty
+# cleared nothing more.
 set_routing_layers -signal $global_route_layers
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion.rpt
 set overflow 0
 if {[file exists $out/congestion.rpt]} {
   set overflow [regexp -all -line {^violation type:} [exec cat $out/congestion.rpt]]
@@ -100,45 +102,25 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion_incremental.rpt
 
 # antennas
 # The repair reroutes its nets incrementally and stopped with GRT-0232 on the
 # channel's overflow, so it is allowed the same congestion as the global route.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
 check_antennas -report_file $out/antenna_grt.rpt
+
+# The diodes and the rerouted nets left fast-corner hold at -0.43 ns, so hold
+# is repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_corners $out/grt_timing.rpt
 puts [exec cat $out/grt_timing.rpt]
-write_db $out/grt.odb
-
-# detailed route
-set_thread_count $threads
-detailed_route \
-  -top_routing_layer Metal5 \
-  -output_drc $out/drc.rpt \
-  -verbose 1
-set drc_count 0
-if {[file exists $out/drc.rpt]} {
-  set drc_count [regexp -all -line {^\s*violation type:} [exec cat $out/drc.rpt]]
-}
-# Markers left by the router are counted and judged at sign-off, so a dirty
-# route still reaches the final database and the GDS.
-puts "router DRC markers: $drc_count"
-set drc_file [open $out/drc_count.txt w]
-puts $drc_file $drc_count
-close $drc_file
-check_antennas -report_file $out/antenna.rpt
-write_db $out/drt.odb
-
-# fill
-# Plain fill only, since the decap cells break M1.b next to routed Metal1.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
-  lappend failures "illegal placement: $message"
-}
 
 if {[llength $failures] > 0} {
   write_db $out/$design.failed.odb
