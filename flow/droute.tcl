@@ -13,8 +13,12 @@ set failures {}
 # detailed route
 # Signals end at Metal5; TopMetal1 was only the global router's top layer.
 set_routing_layers -signal $signal_layers
+# About 200 markers in strip A's lower channel outlast the router's first
+# dozen passes, and each later pass costs two minutes, so the router stops
+# after 16 passes and sign-off judges what is left.
 set_thread_count $threads
 detailed_route \
+  -droute_end_iter 16 \
   -output_drc $out/drc.rpt \
   -verbose 1
 set drc_count 0
