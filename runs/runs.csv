@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 102,2026-12-20,7277a1a+changes,route (global),0.03,0.00,0.03,51,,,,run 101's database; 608 SRAM antenna diodes; 51 gcells over capacity in strip A's lower channel; repair on global-route parasitics; stopped in antenna repair (GRT-0232) before detailed routing
 103,2026-12-20,b5f5fa6,cts,0.058,0.00,0.050,,,,,placement of run 008 reproduced in a second build folder; tree and repair of run 101 unchanged; clock check passes (clk spread 0.323 ns slow)
 104,2026-12-20,e258e17,route (global),-0.389,-0.72,-0.057,107,,,,run 103's database; ten congestion iterations; one antenna round; second hold repair; first attempt stopped in antenna repair with GRT-0232
+105,2026-12-20,1e8819a,route (detailed),-0.600,-2.39,-0.054,,178,603725,52.0,run 104's database; 16 router passes on 14 threads; all markers in strip A's lower channel; nominal extraction; GDS streamed
