@@ -38,8 +38,8 @@ refer to `runs/runs.csv` and its records.
 | clock tree within the fanout limit of 8, registers at ports near the mean arrival | 8 loads at most; port registers within 0.101 ns | run 103 | b5f5fa6 |
 | signals on Metal1 to Metal5, power on Metal5 and TopMetal1 | held by the router's layers and the floorplan check | run 008 | 074b9cb |
 | router DRC clean | 178 markers, all in strip A's lower channel | run 105 | 1e8819a |
-| static IR drop within 3% per rail | not yet measured: the full sign-off run on run 105 was still running at this commit | signoff | - |
-| DRC and LVS clean | not yet measured, as above | signoff | - |
+| static IR drop within 3% per rail | VDD 0.18%, VSS 0.07%, fed over all of the block's TopMetal1 pins (the chip's TopMetal2 crossings are not modelled yet) | full sign-off run on run 105 | 1e8819a |
+| DRC and LVS clean | LVS: one extracted short from the channel's via shorts; DRC: the deck was still running at this commit | full sign-off run on run 105 | 1e8819a |
 
 
 ## What is closed and what is open
@@ -67,7 +67,18 @@ Open, each with its figure in `signoff/pending`:
   limit of 8 builds on the mixer's select nets) and fast-corner hold by 0.05 ns on
   scan inputs; no ECO round has been run yet;
 - five nets break the antenna rule after detailed routing;
-- the full sign-off run's other misses, listed in `signoff/pending`;
+- the full sign-off run on run 105 (both modes, every corner) fails antenna,
+  clocks (24 history clock pins at 228 ps of slew at typical), electrical (543 pins
+  over the SDC's own 0.75 ns transition limit), routing, rtl, lvs and slack, with
+  setup and recovery misses in the shift mode from `rst_n` through the bypassed
+  reset synchronizers. It passes lock, design, size, bench, coverage, mutants,
+  gatesim, structure, crossings, equiv, placement, macros, grid, power, ir, corners,
+  parasitics, sdc, constrained and exceptions;
+- the `rtl` check finds one register and 80 SRAM inputs that differ from the RTL,
+  although equivalence with the synthesized netlist and gate simulation pass; its
+  cause is not found;
+- the bench does not model synchronizer metastability or random synchronizer
+  delay; the clocks keep fixed periods in every run;
 - the final revision has no sign-off configuration or layout yet.
 
 
