@@ -39,7 +39,7 @@ refer to `runs/runs.csv` and its records.
 | signals on Metal1 to Metal5, power on Metal5 and TopMetal1 | held by the router's layers and the floorplan check | run 008 | 074b9cb |
 | router DRC clean | 178 markers, all in strip A's lower channel | run 105 | 1e8819a |
 | static IR drop within 3% per rail | VDD 0.18%, VSS 0.07%, fed over all of the block's TopMetal1 pins (the chip's TopMetal2 crossings are not modelled yet) | full sign-off run on run 105 | 1e8819a |
-| DRC and LVS clean | LVS: one extracted short from the channel's via shorts; DRC not measured (the deck's extra rules had not finished after 35 minutes and the run was stopped) | full sign-off run on run 105 | 1e8819a |
+| DRC and LVS clean | LVS: one extracted short from the channel's via shorts; DRC partly measured before the run was stopped: 1,302 back-end markers (M2.b 1,298), 262 NW.b1, front end clean, two extra-rule parts unfinished | full sign-off run on run 105 | 1e8819a |
 
 
 ## What is closed and what is open
@@ -68,8 +68,9 @@ Open, each with its figure in `signoff/pending`:
   scan inputs; no ECO round has been run yet;
 - five nets break the antenna rule after detailed routing;
 - the full sign-off run on run 105 (both modes, every corner) was stopped in the
-  DRC deck, so DRC is not measured and `runs/signoff.csv` is not written yet. It
-  fails antenna,
+  DRC deck's extra rules, so `runs/signoff.csv` is not written yet. The main deck
+  finds 1,298 Metal2 spacing (M2.b), 4 M5.b and 262 well spacing (NW.b1) markers,
+  not yet diagnosed. The run fails antenna,
   clocks (24 history clock pins at 228 ps of slew at typical), electrical (543 pins
   over the SDC's own 0.75 ns transition limit), routing, rtl, lvs and slack, with
   setup and recovery misses in the shift mode from `rst_n` through the bypassed
