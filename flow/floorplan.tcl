@@ -16,15 +16,14 @@ read_constraints $func_sdc
 # Outline
 # This netlist has 445,292 um2 of standard cells. Placement, with the scan
 # flops, tie cells, buffers and setup repair, grew it by 25.7% to 559,550 um2
-# (run 004). We allow 6% more for the clock tree and the hold repair, which
-# puts a delay cell at most SRAM inputs, so the routed cells come to
-#   445,292 x 1.257 x 1.06 = 593,100 um2
-# At 51% of what the eight SRAMs (395,908 um2) leave free:
-#   core area = 593,100 / 0.51 + 395,908 = 1,558,900 um2
-# As a 1.6:1 rectangle that is 1579.3 x 987.1 um, rounded to whole sites
+# (run 004). The first routed run (105) measured 603,725 um2 of cells, so the
+# core is sized for that at 51% of what the eight SRAMs (395,908 um2) leave
+# free:
+#   core area = 603,725 / 0.51 + 395,908 = 1,579,700 um2
+# As a 1.6:1 rectangle that is 1589.9 x 993.7 um, rounded to whole sites
 # (0.48 um) and rows (3.78 um).
-set core_width 1579.20
-set core_height 986.58
+set core_width 1589.76
+set core_height 994.14
 set margin_x 10.08
 set margin_y 11.34
 set core_left $margin_x
@@ -51,11 +50,20 @@ make_tracks TopMetal2
 # the upper one is R0 (pins on its bottom edge) and the lower one MX.
 # Strip A's channels open only to the east, and each carries the address,
 # write data, read data and control of two SRAMs besides their read
-# registers, so they are 24 rows wide. With 75.6 um the east mouth of the
-# lower one still overflowed in global routing.
+# registers. With 75.6 um the east mouth of the lower one overflowed in
+# global routing (run 002), and with 90.72 um (24 rows) its cells covered 83%
+# of it (the history slices, read registers, tie cells, SRAM hold cells and
+# tree buffers of SRAMs 2 and 3) and left 178 router markers there (run 105),
+# while the upper channel was a third full. The lower channels are therefore
+# 113.40 um (30 rows) and the upper ones stay at 90.72 um.
+# The two pairs of a strip stand 3.78 um apart. Abutting, the SRAMs' Metal2
+# shapes come within 0.05 um of each other (M2.b, 0.21 um) and their wells
+# within the 1.8 um of NW.b1 (run 105's sign-off DRC).
 set sram_width 416.64
 set sram_height 118.78
-set channel 90.72
+set channel_upper 90.72
+set channel_lower 113.40
+set pair_gap 3.78
 set column 180.48
 set halo 2.0
 
@@ -73,9 +81,9 @@ if {[llength $rams] != 8} {
 set strip_x [list $core_left [expr {$core_left + $sram_width + $column}]]
 set slot_y [list \
   [expr {$core_top - $sram_height}] \
-  [expr {$core_top - 2 * $sram_height - $channel}] \
-  [expr {$core_top - 3 * $sram_height - $channel}] \
-  [expr {$core_top - 4 * $sram_height - 2 * $channel}]]
+  [expr {$core_top - 2 * $sram_height - $channel_upper}] \
+  [expr {$core_top - 3 * $sram_height - $channel_upper - $pair_gap}] \
+  [expr {$core_top - 4 * $sram_height - $channel_upper - $pair_gap - $channel_lower}]]
 set slot_orientation {R0 MX R0 MX}
 set strip_bottom [lindex $slot_y 3]
 

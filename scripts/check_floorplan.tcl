@@ -231,6 +231,31 @@ result [expr {[llength $row_hits] == 0}] keepout_rows \
 result [expr {[llength $cell_hits] == 0}] keepout_cells \
   [expr {[llength $cell_hits] ? "[llength $cell_hits] cells inside: [join [lrange $cell_hits 0 4] {, }]" : "no standard cell within $halo um of an SRAM"}]
 
+# SRAM spacing
+# Abutting SRAMs break the kit's rules: their Metal2 shapes come within
+# 0.05 um (M2.b asks 0.21 um) and their wells within NW.b1's 1.8 um. Every two
+# SRAMs must stand at least that far apart.
+set sram_spacing_min 1.8
+set close_pairs {}
+set closest ""
+for {set i 0} {$i < [llength $rams]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $rams]} {incr j} {
+    set a [[lindex $rams $i] getBBox]
+    set b [[lindex $rams $j] getBBox]
+    set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+    set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+    set distance [um [expr {max($dx, $dy)}]]
+    if {$closest eq "" || $distance < $closest} {
+      set closest $distance
+    }
+    if {$distance < $sram_spacing_min} {
+      lappend close_pairs [format "%s and %s %.2f um" [[lindex $rams $i] getName] [[lindex $rams $j] getName] $distance]
+    }
+  }
+}
+result [expr {[llength $close_pairs] == 0 && $closest ne ""}] sram_spacing \
+  [expr {[llength $close_pairs] ? "[llength $close_pairs] pairs under $sram_spacing_min um: [join [lrange $close_pairs 0 3] {, }]" : "closest pair $closest um apart (at least $sram_spacing_min um)"}]
+
 # Pin sides
 set pin_rules {
   {^(stem_|clk$|rst_n$)} west
