@@ -27,13 +27,16 @@ proc report_corners {file} {
 # take at most eight sinks. The kit has no clock buffers, so the trees use the
 # plain ones. With the 16x buffer in the list or as the root, the builder
 # used it for every upper level, which added 9,000 um2 and gained no skew.
+# Leaf clusters of up to 100 um left history clock pins at 228 ps of slew at
+# the typical corner in sign-off (run 105), over the 150 ps allowed, so they
+# span at most 60 um.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 \
+  -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 \
   -balance_levels \
   -apply_ndr none \
@@ -147,8 +150,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # timing repair at both corners
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+# Setup reads worse on the routes than on the placement's estimate (runs 104
+# and 105 lost 0.6 ns from here to the routed database), so setup is repaired
+# with a margin of 0.2 ns. The hold repair may spend only what leaves 0.3 ns of
+# setup slack: in run 105 it stacked four delay cells in front of SRAM 2's
+# address pin, on the branch that the table address shares with the mixer's
+# select, and the routed setup missed by 0.6 ns while that pin kept 0.72 ns of
+# hold slack at the fast corner. With the margin the delay goes on the short
+# branches (history and table command registers) instead.
+set setup_margin 0.2
+set hold_setup_guard 0.3
+set hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -max_buffer_percent 20
 
 # legalization
 # Legalizing moves cells that the repair had placed, so one more round of
@@ -156,8 +170,8 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]} {
   lappend failures "illegal placement: $message"

@@ -96,10 +96,18 @@ puts [exec cat $out/grt_before_repair.rpt]
 
 # The repair stopped at once with EST-0104 after the report above, so the
 # estimate is repeated right before it.
+# Sign-off extracts the slow corner with maximum RC, about 11% over the
+# nominal values used here, and run 105 ended with 543 pins over the 0.75 ns
+# transition limit there, so the electrical repair keeps a margin of 20%. The
+# hold repair keeps 0.25 ns of setup slack (see the clock tree stage) and a
+# hold margin of 0.06 ns, since 0.03 ns left fast-corner misses at sign-off.
+set setup_margin 0.15
+set hold_setup_guard 0.25
+set hold_margin 0.06
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion_incremental.rpt
@@ -107,13 +115,17 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 -conge
 # antennas
 # The repair reroutes its nets incrementally and stopped with GRT-0232 on the
 # channel's overflow, so it is allowed the same congestion as the global route.
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
 check_antennas -report_file $out/antenna_grt.rpt
 
 # The diodes and the rerouted nets left fast-corner hold at -0.43 ns, so hold
 # is repaired once more on the new routes.
+# The last setup repair follows the last hold repair, so that nothing the hold
+# repair adds is left unchecked against setup.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion_final.rpt
