@@ -8,11 +8,12 @@ VIEW_CORNERS := slow fast
 OWN_CHECKS := checks
 OWN_CHECKS_MAKEFILE := flow/checks.mk
 
-.PHONY: cts route droute finish gds views signoff clean_back
+.PHONY: cts route droute eco finish gds views signoff clean_back
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
@@ -35,11 +36,23 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.md5
 $(BUILD)/droute/inputs.md5: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,flow/droute.tcl $(COMMON) $(SDC) $<)
 
+# The detailed router gives the same result only at the same thread count, so
+# the routing stages run at a fixed one.
+ROUTE_THREADS := 14
+
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.md5
 	mkdir -p $(@D)
-	$(OPENROAD) -log $(@D)/droute.log flow/droute.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/droute.log flow/droute.tcl
 
-$(BUILD)/final/inputs.md5: $(BUILD)/droute/$(DESIGN).odb FORCE
+$(BUILD)/eco/inputs.md5: $(BUILD)/droute/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco.tcl flow/extract.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/eco.log flow/eco.tcl
+
+$(BUILD)/final/inputs.md5: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,flow/finish.tcl $(COMMON) $(SDC) $<)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.md5
@@ -60,4 +73,4 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN).toml
 
 clean_back:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/droute $(BUILD)/final $(BUILD)/views
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(BUILD)/views

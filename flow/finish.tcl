@@ -5,7 +5,7 @@ source flow/openroad.tcl
 set out $build/final
 file mkdir $out
 
-open_stage droute
+open_stage eco
 set block [ord::get_db_block]
 
 # The database and the DEF are written before extraction, which drops the

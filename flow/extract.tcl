@@ -1,0 +1,16 @@
+# Parasitics of the detailed routes, in a session of their own
+#
+# Extraction rewrites the routes in the session (the router's patches are
+# dropped and some wires come back off the grid), so the stage that repairs
+# and routes again reads the SPEF written here.
+
+source flow/openroad.tcl
+
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "droute"}]
+set out $build/eco
+file mkdir $out
+
+read_db $build/$stage/$design.odb
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/before.spef
