@@ -592,11 +592,13 @@ sized for 51% once routed:
 
 This RTL synthesizes to 445,292 um2 of standard cells. Placement adds 25.7% (scan
 flops about 12.5%, tie cells 2.5%, buffers and setup repair about 10.5%, measured
-in run 004), and we allow 6% more for the clock trees and the hold repair at the
-SRAM inputs. That gives A_routed = 445,292 x 1.257 x 1.06 = 593,100 um2 and a core
-of 1,558,900 um2, so 1579.20 x 986.58 um after rounding to sites (0.48 um) and rows
-(3.78 um). The die adds a margin of about 10 um all round (1599.36 x 1009.26 um).
-The routed run replaces the 6% allowance by a measurement.
+in run 004). The first outline allowed 6% more for the clock trees and the hold
+repair, which gave 1579.20 x 986.58 um, and the first routed run (105) measured
+A_routed = 603,725 um2 in it (52.0%). The outline is now sized on that
+measurement: a core of 603,725 / 0.51 + 395,908 = 1,579,700 um2, so
+1589.76 x 994.14 um (1,580,444 um2) after rounding to sites (0.48 um) and rows
+(3.78 um). The die adds a margin of about 10 um all round (1609.92 x 1016.82 um,
+1,636,988 um2).
 
 ::
 
@@ -614,14 +616,20 @@ The SRAMs stand in two strips of four in the north-west corner. Strip A is flush
 with the west and north core edges, and strip B stands east of a column for the
 FIR tree. In each strip the two SRAMs of a pair face each other across a channel
 (the upper one in R0 with its pins on the bottom edge, the lower one mirrored),
-so all pins of a pair open onto one channel. The channels are 90.72 um (24 rows)
-wide, because strip A's channels open only to the east and carry the address,
-write data, read data and control of two SRAMs. Narrower channels (50.4, 64.3
-and 75.6 um) overflowed at that mouth in global routing. The read registers
-stand in the first rows at each SRAM's pin edge, within 150 um of their pins.
-The strips are 656.6 um tall, which leaves a band of 330 um below them for the
-history, the mixer, the core registers and the ring slave. The EQ section and
-the requantizers fill the east part and end at the output pins on the east edge.
+so all pins of a pair open onto one channel. Strip A's channels open only to the
+east and carry the address, write data, read data and control of two SRAMs, so
+they are wide. Narrower channels (50.4, 64.3 and 75.6 um) overflowed at that
+mouth in global routing. With 90.72 um the lower channel of strip A was 83%
+covered by the history slices, read registers, tie cells, SRAM hold cells and
+tree buffers of SRAMs 2 and 3, and the router left 178 markers there (run 105),
+while the upper channel was a third full. The upper channels are therefore
+90.72 um (24 rows) and the lower ones 113.40 um (30 rows). The two pairs of a
+strip stand 3.78 um apart, because abutting SRAMs break the kit's Metal2 spacing
+(M2.b) and well spacing (NW.b1) rules. The read registers stand in the first rows
+at each SRAM's pin edge, within 150 um of their pins. The strips are 683.0 um
+tall, which leaves a band of 311 um below them for the history, the mixer, the
+core registers and the ring slave. The EQ section and the requantizers fill the
+east part and end at the output pins on the east edge.
 
 Stems, ``clk`` and ``rst_n`` are on the west edge below strip A, the master
 outputs on the east edge, and the ring and scan ports on the south edge. The
@@ -630,7 +638,8 @@ on Metal5, which the SRAMs leave free. Note that the global router is given
 TopMetal1 as its top layer with no capacity, because with Metal5 on top it
 copies the SRAMs' Metal4 obstructions onto Metal5 (run 002 records the test).
 Pin positions and SRAM placement are fixed at the base RTL freeze, and the final
-revision keeps them.
+revision keeps them. They moved once after the freeze, with the outline, for the
+rule and router markers of run 105 described above (run 009 onward).
 
 Power
 -----
@@ -643,7 +652,10 @@ supply pins and join the TopMetal1 straps. Metal5 straps over the rows are left
 out, because where they cross a rail of the other net they block its via stack.
 TopMetal2 is left to the chip. The static IR drop must stay within 3% of the
 supply on each rail, fed where the chip's TopMetal2 rails cross the TopMetal1
-straps.
+straps. We assume rails that run west to east, VDD and VSS alternating, each net
+every 201.6 um with the first VDD rail 50.4 um above the core's bottom edge, so
+each net is fed at 105 points (5 rails by 21 straps). The chip must feed the block
+at least that densely. The sign-off configuration lists these points.
 
 Size and the final revision
 ---------------------------
