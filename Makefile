@@ -13,7 +13,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := $(sort $(wildcard constraints/*.sdc constraints/common/*.sdc))
+# The flow times the functional mode only; the shift mode is for sign-off.
+SDC := constraints/func.sdc $(sort $(wildcard constraints/common/*.sdc))
 COMMON := flow/settings.tcl flow/openroad.tcl
 
 # Content stamps

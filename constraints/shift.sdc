@@ -11,7 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common/ports.sdc
 
-# on-chip budget of rst_n into the ring domain through the bypassed reset
-# synchronizers (see the crossings file)
+# on-chip budget of each reset port into the other domain through the
+# bypassed reset synchronizers (see the crossings file)
 set reset_chip_budget 15.0
 source constraints/common/crossings.sdc

@@ -30,14 +30,14 @@ set_false_path -hold -from $result_register -to [get_clocks ring_clk]
 # synchronizers bypassed, the other domain's FIFO flops. The bound counts from
 # the outside launch, so it is the port's budget plus the on-chip budget. In
 # the functional mode that is 3 ns to the two flops of a reset synchronizer.
-# The shift mode sets reset_chip_budget first: there rst_n runs through the
-# bypass and the reset tree to every ring-domain flop, which takes up to 6.7 ns
-# at the slow corner (run 105), and it is bounded at 15 ns, well inside the
-# 40 ns shift period.
+# The shift mode sets reset_chip_budget first: there each reset port runs
+# through the bypass and the reset tree to every flop of the other domain's
+# FIFO side, which takes up to 6.7 ns at the slow corner (run 105), and it is
+# bounded at 15 ns, well inside the 40 ns shift period.
 if {![info exists reset_chip_budget]} {
   set reset_chip_budget 3.0
 }
 set_max_delay [expr {2.6 + $reset_chip_budget}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks ring_clk]
-set_max_delay [expr {18.0 + 3.0}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+set_max_delay [expr {18.0 + $reset_chip_budget}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]
