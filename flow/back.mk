@@ -45,7 +45,7 @@ $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.md5
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/droute.log flow/droute.tcl
 
 $(BUILD)/eco/inputs.md5: $(BUILD)/droute/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/eco.tcl flow/extract.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 	mkdir -p $(@D)
@@ -53,7 +53,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/eco.log flow/eco.tcl
 
 $(BUILD)/final/inputs.md5: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,flow/finish.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/finish.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.md5
 	mkdir -p $(@D)

@@ -40,12 +40,9 @@ proc net_footprints {} {
   return $footprints
 }
 
-# parasitics of the detailed routes
-# Sign-off extracts the slow corner with maximum RC, about 11% over the
-# nominal rules that the flow has, so the repairs below keep margins. The
-# extraction runs in a session of its own (extract.tcl).
-read_spef -corner slow $out/before.spef
-read_spef -corner fast $out/before.spef
+# parasitics of the detailed routes, scaled for each corner (extract.tcl)
+read_spef -corner slow $out/slow.spef
+read_spef -corner fast $out/fast.spef
 report_corners $out/before.rpt
 puts [exec cat $out/before.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/before_electrical.rpt
@@ -60,8 +57,14 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# The repair skips nets that case analysis holds constant, which left the scan
+# enable's tree over the transition limit (run 108), so the scan ports are
+# freed while it runs.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 
 # Only new and resized cells may move in legalization, so that as few routed

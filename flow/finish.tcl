@@ -16,12 +16,15 @@ write_verilog $out/$design.v
 write_verilog -include_pwr_gnd $out/$design.power.v
 
 # parasitics
-# One extraction at nominal RC serves both corners.
+# One extraction at nominal RC, scaled to 1.12 times its capacitance for the
+# slow corner and 0.88 times for the fast one, as sign-off takes them.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $out/$design.spef
-read_spef -corner slow $out/$design.spef
-read_spef -corner fast $out/$design.spef
+exec python3 scripts/scale_spef.py $out/$design.spef $out/slow.spef 1.12
+exec python3 scripts/scale_spef.py $out/$design.spef $out/fast.spef 0.88
+read_spef -corner slow $out/slow.spef
+read_spef -corner fast $out/fast.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
