@@ -12,3 +12,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 103,2026-12-20,b5f5fa6,cts,0.058,0.00,0.050,,,,,placement of run 008 reproduced in a second build folder; tree and repair of run 101 unchanged; clock check passes (clk spread 0.323 ns slow)
 104,2026-12-20,e258e17,route (global),-0.389,-0.72,-0.057,107,,,,run 103's database; ten congestion iterations; one antenna round; second hold repair; first attempt stopped in antenna repair with GRT-0232
 105,2026-12-20,1e8819a,route (detailed),-0.600,-2.39,-0.054,,178,603725,52.0,run 104's database; 16 router passes on 14 threads; all markers in strip A's lower channel; nominal extraction; GDS streamed
+009,2026-12-20,792b6f5,place,0.20,0.00,-0.49,0,,561731,47.4,lower channels 113.40 um; SRAM pairs 3.78 um apart; outline 1589.76 x 994.14 um from run 105's routed area
+106,2026-12-20,d3f4e9d,cts,0.197,0.00,0.050,,,596061,50.3,placement of run 009; hold repair keeps 0.3 ns of setup slack; setup margin 0.2 ns; 60 um leaf clusters
+107,2026-12-20,d3f4e9d,route (global),0.131,0.00,-0.026,1,,,,run 106's database; slew margin 20%; hold repair with a setup guard; up to three antenna rounds
+108,2026-12-20,3e00bd9,route (detailed),-0.008,-0.01,0.049,,0,605375,51.1,run 107's database; clean after 8 router passes; two antenna rounds; routed ECO with unchanged cells locked; nominal extraction (sign-off: -0.100 ns)
