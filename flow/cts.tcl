@@ -6,6 +6,7 @@ set out $build/cts
 file mkdir $out
 
 open_stage place
+source flow/rc.tcl
 set block [ord::get_db_block]
 set failures {}
 

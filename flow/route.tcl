@@ -6,6 +6,7 @@ set out $build/route
 file mkdir $out
 
 open_stage cts
+source flow/rc.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $func_sdc
