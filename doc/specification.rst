@@ -625,7 +625,8 @@ tree buffers of SRAMs 2 and 3, and the router left 178 markers there (run 105),
 while the upper channel was a third full. The upper channels are therefore
 90.72 um (24 rows) and the lower ones 113.40 um (30 rows). The two pairs of a
 strip stand 3.78 um apart, because abutting SRAMs break the kit's Metal2 spacing
-(M2.b) and well spacing (NW.b1) rules. The read registers stand in the first rows
+(M2.b) and well spacing (NW.b1) rules. For the same well rule, the cell rows keep
+2.6 um above and below each SRAM and 2 um at its sides. The read registers stand in the first rows
 at each SRAM's pin edge, within 150 um of their pins. The strips are 683.0 um
 tall, which leaves a band of 311 um below them for the history, the mixer, the
 core registers and the ring slave. The EQ section and the requantizers fill the

@@ -19,14 +19,14 @@ gds: $(BUILD)/final/$(DESIGN).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
 $(BUILD)/cts/inputs.md5: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,flow/cts.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/cts.tcl flow/rc.tcl $(COMMON) $(SDC) $<)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.md5
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 
 $(BUILD)/route/inputs.md5: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,flow/route.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/route.tcl flow/rc.tcl $(COMMON) $(SDC) $<)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.md5
 	mkdir -p $(@D)
@@ -45,7 +45,7 @@ $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.md5
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/droute.log flow/droute.tcl
 
 $(BUILD)/eco/inputs.md5: $(BUILD)/droute/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/rc.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 	mkdir -p $(@D)

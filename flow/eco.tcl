@@ -47,6 +47,64 @@ report_corners $out/before.rpt
 puts [exec cat $out/before.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/before_electrical.rpt
 
+# drivers of slow nets
+# On the extracted routes the drivers of nets over the transition limit are
+# sized up in place, since a new size leaves the net and its parasitics as
+# they are. The repair below works on estimates, which read run 109's slow
+# nets 0.2 to 0.4 ns faster than sign-off did (180 pins over 0.75 ns).
+proc larger_master {master} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return ""
+  }
+  foreach next [list [expr {$size * 2}] [expr {$size * 4}]] {
+    set name $stem$next
+    if {$name in $dont_use} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster $name]
+    if {$candidate ne "NULL"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc upsize_slow_drivers {round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $pin_name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [larger_master [$inst getMaster]]
+    if {$master ne ""} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
+      incr resized
+    }
+  }
+  puts "round $round: [dict size $drivers] drivers of slow nets, $resized sized up"
+  return $resized
+}
+
 # repair
 # The global route's guides are kept, so only the nets whose pins change or
 # move are routed again.
@@ -56,13 +114,28 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+for {set round 1} {$round <= 3} {incr round} {
+  if {[upsize_slow_drivers $round] == 0} {
+    break
+  }
+}
 global_route -start_incremental
+
+# The repair estimates the nets it changes from their global routes. With
+# only the SPEF read it fell back to wire-load models for them, and in run
+# 108 it left a 400 um net on a 1x buffer at 1.6 ns of transition, so the
+# repair works on the global routes' estimates, scaled as for sign-off.
+source flow/rc.tcl
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "no global-route estimate ($message), placement estimate instead"
+  estimate_parasitics -placement
+}
 
 # The repair skips nets that case analysis holds constant, which left the scan
 # enable's tree over the transition limit (run 108), so the scan ports are
 # freed while it runs.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
@@ -94,6 +167,25 @@ dict for {name pins} $after {
     odb::dbWire_destroy $wire
   }
   incr touched
+}
+
+# Nets that the detailed router left with a marker are routed again as well.
+set marker_nets {}
+if {[file exists $build/droute/drc.rpt]} {
+  foreach {all name} [regexp -all -inline {net:(\S+)} [exec cat $build/droute/drc.rpt]] {
+    dict set marker_nets $name 1
+  }
+}
+foreach name [dict keys $marker_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
 }
 puts "ECO: $touched nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt

@@ -102,7 +102,12 @@ foreach name $rams {
 # The channels get no placement blockage. With a partial one (50%) the legalizer
 # kept out of them altogether, and the tie cells in front of the SRAM pins
 # could not be placed.
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Above and below an SRAM the rows keep 2.6 um off. Its layout reaches
+# 0.225 um past its bottom edge and the cells' n-well 0.39 um past the row, so
+# with 2.0 um the wells of the top SRAMs and of the first row below them stood
+# 1.57 um apart (NW.b1 asks 1.8 um, run 108's sign-off DRC).
+set halo_vertical 2.6
+cut_rows -halo_width_x $halo -halo_width_y $halo_vertical
 
 # Pins
 # Stems, strobe, clock and reset come in on the west edge below strip A, the
