@@ -598,7 +598,7 @@ A_routed = 603,725 um2 in it (52.0%). The outline is now sized on that
 measurement: a core of 603,725 / 0.51 + 395,908 = 1,579,700 um2, so
 1589.76 x 994.14 um (1,580,444 um2) after rounding to sites (0.48 um) and rows
 (3.78 um). The die adds a margin of about 10 um all round (1609.92 x 1016.82 um,
-1,636,988 um2).
+1,636,999 um2).
 
 ::
 

@@ -16,3 +16,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 106,2026-12-20,d3f4e9d,cts,0.197,0.00,0.050,,,596061,50.3,placement of run 009; hold repair keeps 0.3 ns of setup slack; setup margin 0.2 ns; 60 um leaf clusters
 107,2026-12-20,d3f4e9d,route (global),0.131,0.00,-0.026,1,,,,run 106's database; slew margin 20%; hold repair with a setup guard; up to three antenna rounds
 108,2026-12-20,3e00bd9,route (detailed),-0.008,-0.01,0.049,,0,605375,51.1,run 107's database; clean after 8 router passes; two antenna rounds; routed ECO with unchanged cells locked; nominal extraction (sign-off: -0.100 ns)
+109,2026-12-21,d44a92e+changes,route (detailed),0.030,0.00,0.023,0,0,608232,51.3,placement of run 009; tree and global route on capacitance scaled 1.12 (slow) and 0.88 (fast); ECO on global-route estimates; sign-off: setup and hold met; 180 slow pins over 0.75 ns
+110,2026-12-21,0981159,route (detailed),-0.083,-0.11,0.028,5,0,606964,51.2,rows 2.6 um off the SRAMs' top and bottom edges; ECO sizes up drivers of slow nets; scaled extraction (sign-off: +0.055 ns setup, +0.055 ns hold)
