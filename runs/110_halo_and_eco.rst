@@ -49,5 +49,10 @@ sign-off's partial run on the same database gave +0.055 ns setup and
 and antenna. It still found 42 pins over 0.75 ns at the slow corner (worst
 0.968 ns, from 180 in run 109) and one clock pin at 168.6 ps at the typical
 corner (150 ps allowed), on a leaf net of the mixer that the ECO routed
-again. Utilization is 51.2% (606,964 um2 of cells). The full sign-off run on
-this database is recorded in ``runs/signoff.csv``.
+again. Utilization is 51.2% (606,964 um2 of cells). The whole sign-off run on
+this database (both modes, every corner, commit 229e0f6) ended SIGNOFF OPEN:
+27 checks pass, among them slack, DRC (0 markers over 862 rules, in 68
+minutes), LVS, routing, antenna and IR drop (VDD 0.057%, VSS 0.085% with 105
+feed points per net), and clocks and electrical stay open with the figures
+above. Its figures are in ``runs/signoff.csv`` and the excerpts in
+``110_timing.txt`` and ``110_drc.txt``.
