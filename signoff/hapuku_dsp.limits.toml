@@ -86,3 +86,10 @@ max = 0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at base RTL freeze for 51% utilization: die 1609.92 x 1016.82 um,
+# core 1589.76 x 994.14 um; the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+min = 1636990
+max = 1637010
