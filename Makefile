@@ -83,4 +83,6 @@ clean:
 # clock tree to layout
 -include flow/back.mk
 -include flow/checks.mk
+-include flow/final.mk
+-include flow/views.mk
 include flow/ci.mk

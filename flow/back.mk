@@ -1,14 +1,13 @@
-# Back end: clock trees, routing, final database, layout, views and sign-off
+# Back end: clock trees, routing, final database, layout and sign-off
 # Included by the Makefile, whose content stamps each stage uses as well.
 
 KLAYOUT := klayout -zz
-VIEW_CORNERS := slow fast
 
 # the project's own checks, as targets of their makefile, run before the sign-off tool
 OWN_CHECKS := checks
 OWN_CHECKS_MAKEFILE := flow/checks.mk
 
-.PHONY: cts route droute eco finish gds views signoff clean_back
+.PHONY: cts route droute eco finish gds signoff clean_back
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
@@ -16,7 +15,6 @@ droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
 $(BUILD)/cts/inputs.md5: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,flow/cts.tcl flow/rc.tcl $(COMMON) $(SDC) $<)
@@ -63,10 +61,6 @@ $(BUILD)/final/$(DESIGN).gds: scripts/stream_gds.py $(BUILD)/final/$(DESIGN).odb
 	$(KLAYOUT) -r scripts/stream_gds.py -rd design=$(DESIGN) -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ \
 	  > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
 	tail -3 $(@D)/stream.log
-
-$(BUILD)/views/$(DESIGN)_%.lib: flow/views.tcl $(COMMON) $(SDC) $(BUILD)/final/$(DESIGN).odb
-	mkdir -p $(@D)
-	VIEW_CORNER=$* $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
 
 signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) $(check) &&) true
