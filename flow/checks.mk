@@ -54,3 +54,13 @@ check-utilization:
 check-clocks:
 	mkdir -p $(CHECKS)
 	DATABASE=$(CTS_DB) SKEW_BOUND=$(SKEW_BOUND) $(CHECK_OPENROAD) -log $(CHECKS)/clock_skew.log scripts/clock_skew.tcl
+
+# Outline, pins and SRAMs of the final revision against the routed base
+BASE_DB ?= $(BUILD)/final/$(DESIGN).odb
+FINAL_DB ?= $(BUILD)/crossfade/final/$(DESIGN).odb
+
+.PHONY: check-frozen
+
+check-frozen:
+	mkdir -p $(CHECKS)
+	BASE_DB=$(BASE_DB) FINAL_DB=$(FINAL_DB) $(CHECK_OPENROAD) -log $(CHECKS)/frozen.log scripts/frozen_check.tcl
