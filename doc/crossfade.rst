@@ -164,5 +164,20 @@ right bus starts a long ramp toward -0x8000 at 9 LSBs per frame, which a gain wr
 candidate apply frames, so the case holds 25 event candidates per unmute candidate, and
 the bench must find exactly one of them equal to the output. After each epoch the bench
 reads back the gains, targets and steps. The ``registers`` run now checks the reset values
-and read-back of all 32 crossfade registers, and ``INFO`` with revision 1. All ten runs
-pass on the patched copy, and the latency is 22 cycles in every epoch.
+and read-back of all 32 crossfade registers, and ``INFO`` with revision 1.
+
+A second new run, ``ramp_writes``, sends ring writes into running ramps on the two stems
+whose ramp slots lie next to the apply edge (stem 0 steps at E5 and E6, stem 7 at E12
+and E13). In the first epoch stem 7 on the left bus ramps from 0x3000 toward -0x1000 at
+17 LSBs per frame, and about 50 frames later a gain write of 0xC00 stops it. In the
+second, stem 0 on the right bus ramps from 0x1800 toward -0x1800 at 48 LSBs per frame,
+and a step write of 255 speeds it up until it lands on the target. Between the two
+writes of each epoch the bench reads the ramping gain, which must lie on the ramp at
+least one step from its start, and the target and step. Like ``crossfade`` each epoch
+has 25 event candidates.
+
+All eleven runs pass on the patched copy, through the sign-off bench check with a
+temporary configuration that names the copy's design description, and the latency is
+22 cycles in every epoch. The bench reads the copy's cases through ``+cases``. A ramp
+unit that ignores the step of stem 0 passes ``crossfade`` and ``registers`` but fails
+``ramp_writes`` at the read of the ramping gain.

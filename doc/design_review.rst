@@ -27,23 +27,25 @@ First review
      - high
      - A dual-clock write FIFO of four entries with Gray pointers. A write that
        finds it full is refused with a status, never dropped.
-     - ``ring``: back-to-back packets at the full ring rate, and a full FIFO
-       with the core clock held
+     - ``ring_rate``: back-to-back packets at the full ring rate, and a full
+       FIFO with the core clock held
    * - DR2
      - A ring reset between the capture of a request and its use clears address
        and data, and the core writes zero to address zero.
      - high
      - A write is handed over as one complete FIFO entry, and a reset of either
        side flushes the FIFO on both sides.
-     - ``ring``: a ring reset at each of the ten word positions of a write, with
-       a read-back of the register
+     - ``ring_rate``: a ring reset at each of the ten word positions of a
+       write, with a read-back of the register
    * - DR3
      - Changing a 1 kHz band to 10 kHz one coefficient at a time leaves poles at
        1.059 and 0.940 between writes, and the state grows 6% a frame.
      - high
      - A shadow coefficient set per section and a commit that copies the whole
        set at a fixed frame cycle before the section's first product.
-     - ``commit``: a live change under a tone, against the model
+     - ``commit``: a live change under a tone, against the model. The probe
+       build checks that a core reset returns the active sets to pass-through
+       at once (``active_reset_check``)
    * - DR4
      - Table writes while unmuted leave the FIR neither old nor new, and a muted
        load leaves stale states that clip and ring after unmute.
@@ -51,8 +53,10 @@ First review
      - Table accesses are refused unless the frame is muted. Muted frames zero
        the mixer input, clear the EQ and requantizer states and hold the
        overload flags clear. Mute changes take effect at a frame boundary.
-     - ``mute``: a refused table write, then mute, load, unmute and the model
-       from the first frame
+     - ``unmuted_table``: a refused table write, then mute, load, unmute and
+       the model from the first frame. In the probe build every run checks
+       that muted frames enable the SRAMs only for ring accesses
+       (``table_enable_check``)
    * - DR5
      - A 200 Hz band in 28-bit direct form at 11.29 MHz rounds b0+b1+b2 to zero
        or one LSB. The model's study measures the response 12.8 to 24.3 dB low at
@@ -76,7 +80,7 @@ First review
      - medium
      - A core reset flushes the FIFO, and packets are refused while the ring
        side sees the core in reset.
-     - ``resets``: a core reset with a write in flight
+     - ``ring_rate``: a core reset with a write in flight at words 3, 6 and 9
    * - DR8
      - The bus accumulator holds the frame's sum only from E14 to E19, but the
        last two products of the first EQ section fall at E20 and E21.
@@ -129,7 +133,10 @@ design as built.
      - Either reset flushes both sides of the FIFO. The two raw resets are
        combined and synchronized into each domain, so both pointers and all
        pointer synchronizers clear together and release at zero.
-     - ``ring`` and ``resets``: each reset alone with entries written before it
+     - ``ring_rate``, ``ring_reset`` and ``core_reset``: each reset alone with
+       entries written before it. The probe build runs all three with a random
+       extra cycle in the pointer and FIFO reset synchronizers, 12 seeds each,
+       and all pass (Testbench, Random synchronizer delay)
    * - DR13
      - If the ring side judged a table write from its own copy of the mute
        state, a write following an unmute would be answered "accepted" after
@@ -138,7 +145,11 @@ design as built.
      - Only the core judges an entry, at its apply edge, and its result returns
        through the read-pointer crossing. The ten-word packet leaves room for
        that round trip. An entry flushed by a core reset is reported refused.
-     - ``mute``: a table write straight after an unmute
+     - ``unmuted_table``: a table write straight after an unmute. In the probe
+       build the result register must change only at a read-pointer step
+       (``result_hold_check``), and with random synchronizer delay the
+       answer arrives by the seventh ring cycle after the push, the last one
+       that word 9 allows
    * - DR14
      - An asynchronous core reset can change the SRAM's address and control pins
        inside their setup and hold window, so a write in progress can damage
@@ -146,5 +157,5 @@ design as built.
      - medium
      - The interface document states that a core reset leaves the tables
        undefined and that they must be loaded again before unmuting.
-     - ``resets``: tables scrambled before the reset, reloaded after it, and
-       the model from the first unmuted frame
+     - ``core_reset``: tables scrambled before the reset, reloaded after it,
+       and the model from the first unmuted frame

@@ -569,7 +569,9 @@ to 1.0 ns at the slow corner, so the flow's hold repair adds delay cells on ever
 address, data and control pin, and the channels in front of the pins leave room
 for them. A_DLY is tied high, A_BM to all ones and the BIST inputs low. A_MEN is
 high only in read slots and for table accesses, and is forced low while
-``scan_en`` is high.
+``scan_en`` is high. A muted frame has no read slots, so a table's A_MEN is then
+high only in the cycle after the apply edge of a ring access to that table, and at
+most one SRAM is enabled in the frame.
 
 Scan
 ----

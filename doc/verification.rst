@@ -9,6 +9,10 @@ ring. Both master bits are compared with streams that the reference model comput
 advance. The streams and all other stimulus live in ``tests/cases`` and are written by
 ``model/make_cases.py``, so the bench needs no link to Python at run time.
 
+A second build of the same bench adds ``tb/hapuku_probes.sv``, whose probes are bound
+into modules of the design. They check properties that no port shows, and they can
+delay the synchronizers at random (Probes below).
+
 Every run starts the same way. Both resets are held for a few cycles, the stems start
 20 cycles after the release, and the first strobe becomes frame 0. The bench then reads
 ``INFO`` and stops at once if the case files were made for another number of EQ
@@ -113,50 +117,132 @@ edge and at the launch edge, holds the stems back for about 3 us and writes ``MU
 in that time. The core applies a write before the lock at once, without waiting for an
 apply edge.
 
+Probes
+------
+
+The probe build binds the modules below into the design and reports through the
+bench's own ``fail``. At the start of every run the bench prints which probes are
+bound, and a build without them prints ``probes: none bound, ports only``.
+
+========================= ====================== ===================================================
+Probe                     Bound into             Rule or use
+========================= ====================== ===================================================
+``table_enable_check``    each SRAM (``A_MEN``)  while every frame is known to be muted, the eight
+                                                 SRAMs together are enabled in at most one cycle
+                                                 out of 12, so only ring accesses reach them
+                                                 (specification, Memories)
+``result_hold_check``     ``ring_bridge``        the result register changes only at the edge that
+                                                 steps the read pointer, or with the FIFO reset,
+                                                 so the ring side reads a steady value
+``active_reset_check``    ``core_regs``          the active EQ sets and shifts hold the
+                                                 pass-through values from 1 ps after a core reset
+                                                 asserts until it ends
+``answer_time``           ``ring_bridge``        measures the ring cycles from a push into an empty
+                                                 FIFO until ``result_valid``
+``sync_delay``            ``sync_2ff``           random late capture (below)
+``reset_delay``           ``reset_sync``         random late release (below)
+========================= ====================== ===================================================
+
+Every frame is known to be muted from a core reset, and from 24 cycles after an
+accepted write of ``MUTE`` = 1, until the bench sends a write of ``MUTE`` = 0. The
+mute takes effect at the next frame edge and the stream reads of the frame in
+progress end at E8, so 24 cycles leave a frame of margin.
+
+The SRAM is a macro, so its probe also binds in a flat netlist. The other probes
+find no module of their name there and count zero in the probes line.
+
+Random synchronizer delay
+-------------------------
+
+With ``+sync_jitter=S`` (S not 0) the probes delay synchronizer transfers at random.
+At an edge where a new value reaches the first flop of a synchronizer, that flop
+keeps its old value for one more edge with a probability of one half, as a flop that
+goes metastable and settles back would. A transfer is delayed once at most. The
+flop is held by a ``force`` for that one edge, so the RTL is simulated as it is
+synthesized. Each synchronizer draws from its own stream, seeded from S and its
+instance name, and S is printed at the start of the run.
+
+Both Gray pointer synchronizers take part in every transfer. A reset synchronizer
+takes part only when the release comes from the other domain's port, which happens
+to the FIFO resets. Each reset port is timed against its own clock (2.6 ns and
+18 ns of outside delay), so its release never falls into the recovery window of
+its own domain's synchronizer. A first version of the model also delayed those
+releases. The ``ring_reset`` run then failed for seeds 1, 5, 8, 10 and 12, because
+the ring side was still in reset for the write sent in the first ring cycle after
+the ring reset. That delay cannot occur with the ports timed as constrained, so we
+changed the model and not the RTL. Note that the two-edge rule of the interface
+document (Resets) relies on this timing of ``ring_rst_n``.
+
+The runs below were made with the probe build under Verilator, and every one of
+them passes.
+
+================ ========== ==================================== ===============
+Run              Seeds      Transfers delayed                    Longest answer
+================ ========== ==================================== ===============
+``ring_rate``    1 to 12    202 to 224 of 434                    7
+``ring_reset``   1 to 12    2,135 to 2,212 of 4,333              7
+``core_reset``   1 to 12    4,280 to 4,397 of 8,636              7
+other six runs   1 and 2    about half of each run's transfers   7
+all nine runs    none       none                                 6
+================ ========== ==================================== ===============
+
+The longest answer is counted in ring cycles from the push of a packet into an
+empty FIFO to the first cycle with ``result_valid`` high. Word 9 of a write, and
+word 7 of a read, need it by the seventh. Without the delay the answer came after
+six cycles in every run, and with it after seven. This is the budget of the
+specification (Register path), with one ring edge of margin when both pointers are
+sampled cleanly and none when they resolve late.
+
 Mutant check
 ------------
 
-Three mutants of the sign-off check are not caught by any run. Each one changes nothing
-that reaches a port, so no test can show it.
+Sign-off's mutant check simulates a flat netlist that Yosys writes from the RTL. With
+the nine runs above alone it catches 29 of the 30 mutants drawn over all modules and
+18 of the 20 in control logic. With the probe build added as an extra bench
+(``+test=registers`` and ``+test=ring_rate +sync_jitter=3``) it catches 29 of 30 and
+19 of 20. In the flat netlist only the SRAM probe binds, and the synchronizer delay
+has no synchronizer to act on.
+
+The three mutants that survive the port bench are each caught by a probe. We
+applied each of them by hand to a copy of the RTL, where the port bench still
+passes all nine runs and the probe build fails as listed.
 
 =============================================== ==========================================
-Mutant                                          Why the ports cannot show it
+Mutant                                          Test that catches it
 =============================================== ==========================================
-active ``SHIFT`` of an EQ section not reset     The active shift is loaded only together
-(``core_regs``)                                 with the active coefficients, at a commit.
-                                                Until the first commit after a reset the
-                                                coefficients are the pass-through set, so
-                                                P and Q are zero, W2 stays zero and
-                                                ``scale(0)`` is zero for every k.
-table stream reads also in muted frames         The extra reads only refill the read
-(``table_bank``, ``stream_read`` stuck at 1)    registers, whose data the mixer replaces
-                                                by zero in a muted frame. A ring access
-                                                overrides the address of its table, a
-                                                ring write with the read enable also
-                                                high is a write-through, and a ring read
-                                                is taken from the read register before
-                                                the next stream read overwrites it. A
-                                                trial that read back all 2,048 words
-                                                after loading showed no difference
-                                                either.
-result status copied in every cycle             ``cmd_status`` changes only at an apply
-(``ring_bridge``, ``read_enable`` stuck at 1)   edge, and the ring side reads the status
-                                                only for an entry that the core has
-                                                answered, after the copy at ``cmd_done``
-                                                and before the next entry can be applied.
-                                                An entry flushed by a reset is answered
-                                                with reason 1 whatever the register
-                                                holds. A trial with core resets that
-                                                end before word 9 of the packet showed
-                                                no difference.
+table stream reads also in muted frames         ``table_enable_check`` fails in all nine
+(``table_bank``, ``stream_read`` stuck at 1)    runs at core edge 4, when all eight SRAMs
+                                                are enabled at once in the first reset.
+                                                Sign-off counts it as caught with the
+                                                extra bench.
+result status copied in every cycle             ``result_hold_check`` fails in all nine
+(``ring_bridge``, ``read_enable`` stuck at 1    runs at 229 ns, when the register leaves
+as the condition of the result register)        its reset value (refused, reason 1) for
+                                                the core's status without a read-pointer
+                                                step. The flat netlist has no bridge to
+                                                bind to, so sign-off still counts it as a
+                                                survivor.
+active ``SHIFT`` of an EQ section not reset     ``active_reset_check`` fails in
+(``core_regs``, section 0, right bus)           ``core_reset`` 1 ps after the core reset,
+                                                which finds the committed band's shift
+                                                (10) in place of 0. Sign-off counts it as
+                                                a survivor for the same reason.
 =============================================== ==========================================
+
+No output shows the last two. With the first of them the result register follows
+the core's answer register. It takes each answer two cycles before the read-pointer
+step would load the same value, and it leaves its reset value at once, which the
+ring side never reads because it reports a flushed entry itself. With the second the
+old shift stays only until the first clock edge of the reset, which loads the
+cleared shadow shift, and no frame uses it in between.
 
 Figures
 -------
 
 Every run prints ``FIGURE eq_sections N`` and ``FIGURE cycles_per_frame C``. Runs with an
 epoch also print ``FIGURE latency_cycles L``, the latency measured in every frame of
-every epoch.
+every epoch. The probe build adds plain lines with the number of delayed transfers
+and the longest answer.
 
 Plusargs
 --------
@@ -167,6 +253,8 @@ Plusarg             Use
 ``+test=NAME``      the run, and the case folder ``tests/cases/NAME``
 ``+period_ns=P``    ``clk`` period (signoff appends the nominal 7.3814)
 ``+seed=S``         seed of the randomized traffic in the registers run
+``+sync_jitter=S``  seed of the random synchronizer delay, probe build only (0: none)
+``+cases=F``        case folder in place of ``tests/cases/``
 ``+max_errors=K``   failures printed before the run stops (default 1)
 ``+watchdog_ns=T``  replaces the watchdog that the case sets from its length
 ``+dump``           prints the recorded output of each epoch, for diagnosis
@@ -190,6 +278,14 @@ Building
 
 Signoff builds the bench with ``verilator --binary --timing`` from the RTL, the kit's
 SRAM model and ``tb/hapuku_tb.sv``, and runs it from the project root once per run. The
-bench reads only ``tests/cases``. Each run and each heavy task sits in a process of its
+bench reads only ``tests/cases``, or the folder given by ``+cases``. Each run and each heavy task sits in a process of its
 own, because Verilator would otherwise inline the whole bench into one function that
 takes minutes to compile.
+
+The sign-off bench may not reach inside the design, and a ``bind`` counts as reaching
+inside. The probe build is therefore an extra bench of the sign-off configuration
+(``tb/hapuku_tb.sv`` and ``tb/hapuku_probes.sv``, top ``hapuku_tb``), which only the
+coverage and mutant checks run. The bench check and the gate-level simulation build
+the port bench alone, so the probes are not compiled there, and their logs say so in
+the probes line. Built by hand on the synthesized netlist, the probe build passes
+``registers`` and ``ring_rate`` with the eight SRAM probes bound and no other.

@@ -3,7 +3,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
 @@ -3,7 +3,9 @@
- // edge, decides it there and answers two edges later with cmd_done. Gains and
+ // edge, decides it there and answers three edges later with cmd_done. Gains and
  // coefficient sets sit behind clock gates because they change only on a write,
  // and each EQ section copies its shadow set to the active set at its own input
 -// edge of the frame in which the commit was applied.
@@ -30,7 +30,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
    logic                  is_coef;
    logic [2:0]            coef_section;
    logic                  coef_bus;
-@@ -76,6 +81,18 @@
+@@ -78,6 +83,18 @@
    logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_shadow;
    logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_shadow;
  
@@ -49,7 +49,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
    // apply edge
    // Before lock the frame timer's phase means nothing, so a local count keeps
    // the ring served at the same rate until the first strobe arrives.
-@@ -99,6 +116,8 @@
+@@ -101,6 +118,8 @@
    assign is_commit = cmd_addr == ADDR_EQ_COMMIT;
    assign is_info = cmd_addr == ADDR_INFO;
    assign is_gain = cmd_addr[11:4] == ADDR_GAIN_BASE[11:4];
@@ -58,7 +58,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
  
    assign coef_section = cmd_addr[7:5];
    assign coef_bus = cmd_addr[4];
-@@ -118,7 +137,7 @@
+@@ -120,7 +139,7 @@
        if (cmd_write) begin
          reason = REASON_READ_ONLY;
        end
@@ -67,7 +67,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
        reason = REASON_UNMAPPED;
      end
    end
-@@ -151,6 +170,12 @@
+@@ -156,6 +175,12 @@
      if (is_gain) begin
        read_value[GAIN_WIDTH-1:0] = gain[cmd_addr[3:1]][cmd_addr[0]];
      end
@@ -80,7 +80,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
      if (is_coef) begin
        if (coef_select == SHIFT_SELECT) begin
          read_value[SHIFT_WIDTH-1:0] = shift_shadow[coef_section][coef_bus];
-@@ -246,18 +271,114 @@
+@@ -254,18 +279,114 @@
    // Gates stay open during reset, so that a simulator that misses the reset's
    // first edge still loads the reset values at a clock edge.
  
@@ -202,7 +202,7 @@ diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
          .test_enable(scan_en),
          .gclk(gated_clk)
        );
-@@ -266,11 +387,43 @@
+@@ -274,11 +395,43 @@
          if (!rst_n) begin
            value <= '0;
          end else begin
@@ -317,7 +317,7 @@ diff -ruN -x __pycache__ a/rtl/mix_bus.sv b/rtl/mix_bus.sv
  );
  
    localparam int DIGITS = SAMPLE_WIDTH / 2;
-@@ -199,6 +200,11 @@
+@@ -226,6 +227,11 @@
      end
    end
  
@@ -455,7 +455,7 @@ diff -ruN -x __pycache__ a/model/hapuku_model.py b/model/hapuku_model.py
 diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -53,6 +53,8 @@
+@@ -54,6 +54,8 @@
  
  ADDR_EQ_COMMIT = 0x802
  ADDR_GAIN = 0x810
@@ -464,7 +464,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
  ADDR_EQ = 0x900
  
  # bench timing, in frames of 12 clk cycles, with the ring at 40 ns
-@@ -147,6 +149,10 @@
+@@ -148,6 +150,16 @@
  WORKLOAD_GAINS = [[0x5000, 0x1800], [0x1000, 0x4800], [-0x3000, 0x2800], [0x2000, 0x3800],
                    [0x3c00, -0x0c00], [0x2400, 0x2400], [0x0800, 0x4000], [0x3000, 0x1400]]
  
@@ -472,10 +472,16 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
 +XFADE_STEPS[4] = 200
 +XFADE_STEPS[11] = 9
 +
++# ramps of the ramp_writes run, mirrored in tb/hapuku_tb.sv
++RAMP_STOPPED_TARGET = -0x1000
++RAMP_STOP_GAIN = 0x0C00
++RAMP_SPED_TARGET = -0x1800
++RAMP_FAST_STEP = 255
++
  OVERLOAD_GAINS = [[0x1FFFF, -0xE000], [0xE000, -0x1FFFF]] + [[0x1000, 0x1000]] * 6
  
  
-@@ -158,7 +164,7 @@
+@@ -159,7 +171,7 @@
      """An unmuted stretch of a run, compared with the model."""
  
      def __init__(self, table_mode, setup, unmute_send, match_frames=None, mute_send=0,
@@ -484,7 +490,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
          self.table_mode = table_mode
          self.setup = list(setup)
          self.unmute_send = unmute_send
-@@ -166,6 +172,9 @@
+@@ -167,6 +179,9 @@
          self.events = list(events)
          self.event_candidates = event_candidates
          self.shared_event = shared_event
@@ -494,7 +500,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
          self.first_unmuted = unmute_send + 1
          if mute_send:
              self.match_frames = mute_send - self.first_unmuted - CANDIDATES
-@@ -213,10 +222,15 @@
+@@ -214,10 +229,15 @@
              model = copy.deepcopy(base)
              copies = {}
              writes = {}
@@ -511,7 +517,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
                  if address == ADDR_EQ_COMMIT:
                      for section, frame in commit_frames(apply_frame, sections).items():
                          if (value >> section) & 1:
-@@ -376,6 +390,31 @@
+@@ -380,6 +400,58 @@
          epochs=[Epoch(TABLES_REAL, setup, unmute, mute_send=mute)],
          run=[late, early, missing], frames=mute + 60, no_clipping=True)
  
@@ -540,6 +546,33 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
 +                      event_candidates=CANDIDATES ** 2, independent_events=True)],
 +        run=[], frames=mute1 + 60, no_clipping=True)
 +
++    # ring writes against running ramps, on the stems whose ramp slots lie next to the apply
++    # edge (stem 0 steps at E5 and E6, stem 7 at E12 and E13). A gain write stops the ramp of
++    # stem 7 left, and a step write speeds up the ramp of stem 0 right, which then ends
++    # exactly on its target. The bench reads the ramping registers between the two writes.
++    unmute0 = after(start, setup_frames(sections, 2048, len(xfade_setup))
++                    + SEQUENTIAL_FRAMES * 32)
++    fall = unmute0 + 40
++    reads0 = fall + 12
++    stop = fall + 50
++    mute0 = stop + 100
++    events0 = [(fall, ADDR_XFADE_TARGET + 14, gain_word(RAMP_STOPPED_TARGET)),
++               (stop, ADDR_GAIN + 14, gain_word(RAMP_STOP_GAIN))]
++    unmute1 = after(mute0 + CANDIDATES + 40, setup_frames(sections, 256, 0)
++                    + SEQUENTIAL_FRAMES * (2 + 32 + 16 + 12 * sections + 32))
++    speed_up = unmute1 + 40
++    reads1 = speed_up + 12
++    faster = speed_up + 50
++    mute1 = faster + 120
++    events1 = [(speed_up, ADDR_XFADE_TARGET + 1, gain_word(RAMP_SPED_TARGET)),
++               (faster, ADDR_XFADE_STEP + 1, RAMP_FAST_STEP)]
++    runs["ramp_writes"] = dict(
++        epochs=[Epoch(TABLES_REAL, xfade_setup, unmute0, mute_send=mute0, events=events0,
++                      event_candidates=CANDIDATES ** 2, independent_events=True),
++                Epoch(TABLES_REAL_TABLE3, [], unmute1, mute_send=mute1, events=events1,
++                      event_candidates=CANDIDATES ** 2, independent_events=True)],
++        run=[reads0, reads1], frames=mute1 + 60, no_clipping=True)
++
      # no model comparison
      runs["ring_rate"] = dict(epochs=[], run=[], frames=int(start + 800))
      runs["registers"] = dict(epochs=[], run=[], frames=int(start + 4000))
@@ -554,7 +587,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
  
    localparam logic [1:0] OP_NONE = 2'b00;
    localparam logic [1:0] OP_WRITE = 2'b01;
-@@ -727,6 +728,8 @@
+@@ -795,6 +796,8 @@
    // ------------------------------------------------------------------------------------------
  
    logic [31:0] gain_value [16];
@@ -563,7 +596,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
    logic [31:0] coef_value [128];
    bit refused_flag = 1'b0;
  
-@@ -747,6 +750,8 @@
+@@ -815,6 +818,8 @@
    task automatic reset_register_model();
      for (int index = 0; index < 16; index++) begin
        gain_value[index] = 32'h0;
@@ -572,7 +605,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
      end
      for (int index = 0; index < 128; index++) begin
        coef_value[index] = (index % 16 == 0) ? 32'h0100_0000 : 32'h0;
-@@ -754,11 +759,18 @@
+@@ -822,11 +827,18 @@
      refused_flag = 1'b0;
    endtask
  
@@ -592,7 +625,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
      end else if (addr >= ADDR_EQ && addr < ADDR_EQ + 12'(32 * sections)) begin
        offset = int'(addr - ADDR_EQ);
        if (offset % 16 <= 5) begin
-@@ -780,6 +792,13 @@
+@@ -848,6 +860,13 @@
      end
    endtask
  
@@ -606,7 +639,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
    // reads STATUS; bits outside the mask are not judged here
    task automatic check_status(input logic [31:0] expected, input logic [31:0] mask, input string what, output int id);
      access(OP_READ, ADDR_STATUS, 32'h0, ACCEPTED, 4'd0, expected, mask | 32'hffff_ffe0, what);
-@@ -1260,7 +1279,7 @@
+@@ -1342,7 +1361,7 @@
    task automatic check_info();
      logic [31:0] info;
      read_register(ADDR_INFO, info);
@@ -615,7 +648,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
        fail($sformatf("INFO reads %h", info));
      end
      if (int'(info[3:0]) != sections) begin
-@@ -1677,10 +1696,17 @@
+@@ -1792,10 +1811,17 @@
      check_status_now(STATUS_LOCKED | STATUS_REFUSED, "STATUS after writing 0 to REFUSED");
      write_register(ADDR_STATUS, STATUS_REFUSED);
      check_status_now(STATUS_LOCKED, "STATUS after clearing REFUSED");
@@ -635,7 +668,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
      refused_access(OP_READ, ADDR_EQ + 12'(32 * sections), 32'h0, REASON_UNMAPPED, "EQ section beyond N");
      for (int coefficient = 6; coefficient < 16; coefficient++) begin
        refused_access(OP_WRITE, eq_address(coefficient % sections, coefficient % 2, coefficient), 32'h1, REASON_UNMAPPED, "EQ coefficient 6-15");
-@@ -1702,7 +1728,7 @@
+@@ -1817,7 +1843,7 @@
            6: begin
              case (random_word() % 6)
                0: addr = 12'h804 + 12'(random_word() % 12);
@@ -644,7 +677,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
                2: addr = 12'h840 + 12'(random_word() % 192);
                3: addr = eq_address(int'(random_word() % sections), int'(random_word() % 2), 6 + int'(random_word() % 10));
                4: addr = ADDR_EQ + 12'(32 * sections) + 12'(random_word() % (12'h700 - 32 * sections));
-@@ -1757,7 +1783,7 @@
+@@ -1872,7 +1898,7 @@
                  mask = 32'h0;
                end
              end
@@ -653,7 +686,7 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
              8: value = STATUS_LOCKED | (refused_flag ? STATUS_REFUSED : 32'h0);
              9: value = 32'h3;
              default: value = 32'h0;
-@@ -1768,6 +1794,30 @@
+@@ -1883,6 +1909,83 @@
        wait_packet(id);
      end
      check_all_settings("after random traffic");
@@ -681,10 +714,63 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
 +    silence_start();
 +    check_all_settings("gains after a ramp stopped by a gain write");
 +    check_crossfade_settings("crossfade settings after a gain write");
++  endtask
++
++  // ring writes against running ramps
++  localparam logic [31:0] RAMP_STOPPED_TARGET = 32'h0003_f000;
++  localparam logic [31:0] RAMP_STOP_GAIN = 32'h0000_0c00;
++  localparam logic [31:0] RAMP_SPED_TARGET = 32'h0003_e800;
++  localparam logic [31:0] RAMP_FAST_STEP = 32'h0000_00ff;
++
++  // A gain read while its ramp runs must lie on the ramp, at least one step from its start.
++  task automatic check_ramping_gain(input int index, input int start, input string what);
++    logic [31:0] word;
++    int gain;
++    int target;
++    int step;
++    int moved;
++    read_register(ADDR_GAIN + 12'(index), word);
++    gain = int'({{14{word[17]}}, word[17:0]});
++    target = int'({{14{target_value[index][17]}}, target_value[index][17:0]});
++    step = int'(step_value[index]);
++    moved = target < start ? start - gain : gain - start;
++    if (word[31:18] != 14'h0 || moved < step || moved % step != 0 || moved > (target < start ? start - target : target - start)) begin
++      fail($sformatf("%s: gain %0d reads %h, not on the ramp from %h toward %h by %0d", what, index, word, 18'(start), 18'(target), step));
++    end
++    check_register(ADDR_XFADE_TARGET + 12'(index), target_value[index], what);
++    check_register(ADDR_XFADE_STEP + 12'(index), step_value[index], what);
++  endtask
++
++  task automatic run_ramp_writes();
++    epoch_setup(0);
++    check_crossfade_settings("crossfade settings read-back");
++    epoch_unmute(0);
++    epoch_events(0, 0, 0);
++    wait_timeline(run_param(0), "reads while stem 7 ramps");
++    check_ramping_gain(14, int'(gain_value[14]), "gain of stem 7 left while it ramps");
++    epoch_events(0, 1, 1);
++    epoch_mute(0);
++    epoch_check(0);
++    silence_start();
++    check_all_settings("gains after a ramp stopped by a gain write");
++    check_crossfade_settings("crossfade settings after a gain write");
++
++    epoch_setup(1);
++    epoch_unmute(1);
++    epoch_events(1, 0, 0);
++    wait_timeline(run_param(1), "reads while stem 0 ramps");
++    check_ramping_gain(1, int'(gain_value[1]), "gain of stem 0 right while it ramps");
++    epoch_events(1, 1, 1);
++    epoch_mute(1);
++    epoch_check(1);
++    silence_start();
++    gain_value[1] = RAMP_SPED_TARGET;
++    check_all_settings("gains after a ramp sped up by a step write");
++    check_crossfade_settings("crossfade settings after a step write");
    endtask
  
    // every run in a process of its own, which keeps each one small to compile
-@@ -1846,6 +1896,14 @@
+@@ -1961,6 +2064,22 @@
      end
    end
  
@@ -696,27 +782,36 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
 +    end
 +  end
 +
++  initial begin
++    wait (run_started);
++    if (test_name == "ramp_writes") begin
++      run_ramp_writes();
++      run_finished = 1'b1;
++    end
++  end
++
    initial begin : main
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("max_errors=%d", max_errors));
-@@ -1874,7 +1932,7 @@
+@@ -1995,7 +2114,7 @@
  
      bring_up();
      case (test_name)
 -      "workload", "core_reset", "ring_reset", "unmuted_table", "ring_rate", "commit", "overload", "framing", "registers": begin
-+      "workload", "core_reset", "ring_reset", "unmuted_table", "ring_rate", "commit", "overload", "framing", "registers", "crossfade": begin
++      "workload", "core_reset", "ring_reset", "unmuted_table", "ring_rate", "commit", "overload", "framing", "registers", "crossfade", "ramp_writes": begin
          run_started = 1'b1;
          wait (run_finished);
        end
 --- a/design.json
 +++ b/design.json
-@@ -43,7 +43,8 @@
+@@ -43,7 +43,9 @@
        "+test=commit",
        "+test=overload",
        "+test=framing",
 -      "+test=registers"
 +      "+test=registers",
-+      "+test=crossfade"
++      "+test=crossfade",
++      "+test=ramp_writes"
      ]
    },
    "spec": "doc/specification.rst",

@@ -135,6 +135,7 @@ module hapuku_tb;
 
   // case data
   string test_name = "workload";
+  string cases_root = "";
   string case_dir = "";
   logic [31:0] params [PARAM_WORDS];
   logic [31:0] stem_words [STEM_WORDS];
@@ -400,6 +401,58 @@ module hapuku_tb;
   end
 
   // ------------------------------------------------------------------------------------------
+  // Muted stretches and probes
+  // ------------------------------------------------------------------------------------------
+
+  // Every frame is known to be muted from a core reset, and from 24 cycles after an accepted
+  // mute, until the bench sends an unmute. The table probes judge the SRAM enables only then.
+  bit muted_known = 1'b0;
+  int mute_settle = -1;
+  int unmutes_open = 0;
+  int last_table_enable = -1000;
+
+  // counts filled in by the probes, when they are bound
+  int probe_tables = 0;
+  int probe_results = 0;
+  int probe_actives = 0;
+  int probe_synchronizers = 0;
+  int sync_transfers = 0;
+  int sync_late = 0;
+  int answer_cycles = 0;
+
+  always @(negedge clk) begin
+    if (mute_settle > 0) begin
+      mute_settle--;
+      if (mute_settle == 0 && unmutes_open == 0) begin
+        muted_known = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (outputs_armed && unmutes_open == 0) begin
+      muted_known = 1'b1;
+    end
+  end
+
+  task automatic probe_report();
+    int seed;
+    seed = 0;
+    void'($value$plusargs("sync_jitter=%d", seed));
+    if (probe_tables + probe_results + probe_actives + probe_synchronizers == 0) begin
+      note("probes: none bound, ports only");
+    end else begin
+      note($sformatf("probes: %0d SRAM enables, %0d result registers, %0d active EQ sets, %0d synchronizers",
+                     probe_tables, probe_results, probe_actives, probe_synchronizers));
+    end
+    if (seed != 0 && probe_synchronizers == 0) begin
+      note($sformatf("synchronizer delay seed %0d has no synchronizer to act on in this build", seed));
+    end else if (seed != 0) begin
+      note($sformatf("synchronizer delay seed %0d", seed));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // Register ring
   // ------------------------------------------------------------------------------------------
 
@@ -431,6 +484,8 @@ module hapuku_tb;
 
   int next_packet = 0;
   logic [1:0] packet_op [MAX_PACKETS];
+  bit packet_mute [MAX_PACKETS];
+  bit packet_unmute [MAX_PACKETS];
   logic [11:0] packet_addr [MAX_PACKETS];
   bit packet_done [MAX_PACKETS];
   int packet_first_edge [MAX_PACKETS];
@@ -586,6 +641,12 @@ module hapuku_tb;
     end
     packet_outcome[id] = outcome;
     packet_reason[id] = reason;
+    if (packet_unmute[id]) begin
+      unmutes_open--;
+    end
+    if (packet_mute[id] && outcome == ACCEPTED && unmutes_open == 0) begin
+      mute_settle = 24;
+    end
     if (monitor_op == OP_WRITE) begin
       packet_rdata[id] = 32'h0;
     end
@@ -609,6 +670,13 @@ module hapuku_tb;
     next_packet++;
     packet_op[id] = op;
     packet_addr[id] = addr;
+    packet_mute[id] = op == OP_WRITE && addr == ADDR_CONTROL && data[0];
+    packet_unmute[id] = op == OP_WRITE && addr == ADDR_CONTROL && !data[0];
+    if (packet_unmute[id]) begin
+      unmutes_open++;
+      muted_known = 1'b0;
+      mute_settle = -1;
+    end
     packet_done[id] = 1'b0;
     packet_first_edge[id] = -1;
     packet_outcome[id] = 2'b00;
@@ -1208,6 +1276,12 @@ module hapuku_tb;
   endtask
 
   task automatic print_figures();
+    if (sync_transfers > 0) begin
+      note($sformatf("synchronizer delay: %0d of %0d transfers one edge late", sync_late, sync_transfers));
+    end
+    if (answer_cycles > 0) begin
+      note($sformatf("longest answer: %0d ring cycles after the push, word 9 needs it by 7", answer_cycles));
+    end
     if (latency_measured >= 0) begin
       $display("FIGURE latency_cycles %0d", latency_measured);
     end
@@ -1296,6 +1370,8 @@ module hapuku_tb;
     ring_rst_n = 1'b0;
     repeat (4) @(negedge clk);
     outputs_armed = 1'b1;
+    muted_known = 1'b1;
+    probe_report();
     repeat (4) @(negedge ring_clk);
     ring_checks_on = 1'b1;
     core_reset_release();
@@ -1888,14 +1964,20 @@ module hapuku_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_errors=%d", max_errors));
-    case_dir = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", cases_root)) begin
+      cases_root = "tests/cases/";
+    end
+    if (cases_root.len() > 0 && cases_root[cases_root.len() - 1] != "/") begin
+      cases_root = {cases_root, "/"};
+    end
+    case_dir = {cases_root, test_name, "/"};
     for (int index = 0; index < PARAM_WORDS; index++) begin
       params[index] = 32'h0;
     end
     $readmemh({case_dir, "params.hex"}, params);
-    $readmemh("tests/cases/common/stems.hex", stem_words);
-    $readmemh("tests/cases/common/tables.hex", table_words);
-    $readmemh("tests/cases/common/tables_wide.hex", wide_table_words);
+    $readmemh({cases_root, "common/stems.hex"}, stem_words);
+    $readmemh({cases_root, "common/tables.hex"}, table_words);
+    $readmemh({cases_root, "common/tables_wide.hex"}, wide_table_words);
     if (param(P_MAGIC) != int'(CASE_MAGIC)) begin
       $display("BENCH FAIL: no case files for test %s in %s", test_name, case_dir);
       $finish;
