@@ -2,7 +2,9 @@
 
 DESIGN := hapuku_dsp
 BUILD ?= build
-THREADS ?= 8
+# The placer and the router give the same result only at the same thread
+# count, so every stage runs at a fixed one, and two revisions fit side by side.
+THREADS := 7
 
 export BUILD THREADS
 

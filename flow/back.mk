@@ -36,7 +36,7 @@ $(BUILD)/droute/inputs.md5: $(BUILD)/route/$(DESIGN).odb FORCE
 
 # The detailed router gives the same result only at the same thread count, so
 # the routing stages run at a fixed one.
-ROUTE_THREADS := 14
+ROUTE_THREADS := 7
 
 $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.md5
 	mkdir -p $(@D)

@@ -8,6 +8,7 @@ file mkdir $out
 open_stage place
 source flow/rc.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # setup and hold summary at both corners
@@ -42,6 +43,51 @@ clock_tree_synthesis \
   -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
+
+# registers on trunk nets
+# The builder leaves a few registers on nets that also feed tree buffers. Such
+# a net spans its whole subtree, and one of them reached 170 ps of clock slew
+# at the typical corner once routed (run 110, limit 150 ps) while every leaf
+# pin stayed under 80 ps. Each such register whose estimated slew passes
+# 0.12 ns at the slow corner gets a leaf buffer of its own.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set trunk_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.12} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts [format "trunk register %s at %.3f ns" [get_full_name $pin] $slew]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name trunk_leaf_$trunk_sinks -net_name trunk_leaf_net_$trunk_sinks
+    incr trunk_sinks
+  }
+}
+puts "trunk registers given a leaf buffer: $trunk_sinks"
 
 # legalize the tree buffers
 detailed_placement

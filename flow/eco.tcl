@@ -157,11 +157,15 @@ foreach inst $locked {
 }
 set after [net_footprints]
 set touched 0
+set clock_nets {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
   set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -181,13 +185,16 @@ foreach name [dict keys $marker_nets] {
   if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr touched
   }
 }
-puts "ECO: $touched nets to route again"
+puts "ECO: $touched nets to route again, [llength $clock_nets] of them clock nets: $clock_nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 
 # detailed route of the touched nets

@@ -97,16 +97,16 @@ puts [exec cat $out/grt_before_repair.rpt]
 
 # The repair stopped at once with EST-0104 after the report above, so the
 # estimate is repeated right before it.
-# Sign-off extracts the slow corner with maximum RC, about 11% over the
-# nominal values used here, and run 105 ended with 543 pins over the 0.75 ns
-# transition limit there, so the electrical repair keeps a margin of 20%. The
+# The electrical repair keeps a margin of 30%. With the fitted layer values the
+# global routes still read the longest Metal5 nets of run 110 about 0.18 ns
+# faster than sign-off's extraction of their detailed routes. The
 # hold repair keeps 0.25 ns of setup slack (see the clock tree stage) and a
 # hold margin of 0.06 ns, since 0.03 ns left fast-corner misses at sign-off.
 set setup_margin 0.15
 set hold_setup_guard 0.25
 set hold_margin 0.06
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 global_route -start_incremental
@@ -125,7 +125,7 @@ check_antennas -report_file $out/antenna_grt.rpt
 # repair adds is left unchecked against setup.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
