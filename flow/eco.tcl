@@ -119,6 +119,35 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# registers with a slow clock edge
+# A few leaf nets took long detours around the SRAMs in detailed routing (one
+# of 290 um between its pins was routed over 1,060 um in run 111), and their
+# registers saw up to 170 ps of clock transition at the typical corner against
+# 150 ps. Each register whose clock pin passes 0.18 ns at the slow corner on
+# the extracted routes, about 125 ps at the typical one, gets a leaf buffer
+# beside it, so that the long net drives only the buffer's input.
+set_propagated_clock [all_clocks]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.18} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[string match RM_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts [format "slow clock edge at %s: %.3f ns" [get_full_name $pin] $slew]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_leaf_$clock_buffers -net_name eco_leaf_net_$clock_buffers
+  incr clock_buffers
+}
+puts "registers given a leaf buffer: $clock_buffers"
+
 global_route -start_incremental
 
 # The repair estimates the nets it changes from their global routes. With
@@ -174,12 +203,46 @@ dict for {name pins} $after {
 }
 
 # Nets that the detailed router left with a marker are routed again as well.
-set marker_nets {}
-if {[file exists $build/droute/drc.rpt]} {
-  foreach {all name} [regexp -all -inline {net:(\S+)} [exec cat $build/droute/drc.rpt]] {
-    dict set marker_nets $name 1
+# A net that the router could not clear in its own passes came back the same
+# way (run 111: a Metal4 short with an SRAM's VDD pin, in both routings), so
+# the marker's box, widened by 1 um, is closed on its layer while the net is
+# routed again.
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
   }
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set sources ""
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer_name]} {
+      continue
+    }
+    set signal 0
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name 1
+        set signal 1
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$signal && $layer ne "NULL"} {
+      lappend ::marker_blocks [odb::dbObstruction_create $block $layer \
+        [ord::microns_to_dbu [expr {$x0 - 1.0}]] [ord::microns_to_dbu [expr {$y0 - 1.0}]] \
+        [ord::microns_to_dbu [expr {$x1 + 1.0}]] [ord::microns_to_dbu [expr {$y1 + 1.0}]]]
+    }
+  }
+  return $nets
 }
+
+set ::marker_blocks {}
+set marker_nets [marker_nets $build/droute/drc.rpt]
+puts "router markers of the detailed route: [dict size $marker_nets] nets, [llength $::marker_blocks] boxes closed"
 foreach name [dict keys $marker_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
@@ -203,6 +266,29 @@ detailed_route \
   -droute_end_iter 16 \
   -output_drc $out/drc.rpt \
   -verbose 1
+foreach obstruction $::marker_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# one more round for nets that still have a marker
+set ::marker_blocks {}
+set marker_nets [marker_nets $out/drc.rpt]
+if {[dict size $marker_nets] > 0} {
+  puts "router markers of the ECO route: [dict size $marker_nets] nets, routed again"
+  foreach name [dict keys $marker_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
+  foreach obstruction $::marker_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
