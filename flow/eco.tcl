@@ -47,6 +47,15 @@ report_corners $out/before.rpt
 puts [exec cat $out/before.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/before_electrical.rpt
 
+set_propagated_clock [all_clocks]
+set slow_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 0.18 && ![string match RM_* [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+    lappend slow_clock_pins $pin $slew
+  }
+}
+
 # drivers of slow nets
 # On the extracted routes the drivers of nets over the transition limit are
 # sized up in place, since a new size leaves the net and its parasitics as
@@ -120,34 +129,6 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# registers with a slow clock edge
-# A few leaf nets took long detours around the SRAMs in detailed routing (one
-# of 290 um between its pins was routed over 1,060 um in run 111), and their
-# registers saw up to 170 ps of clock transition at the typical corner against
-# 150 ps. Each register whose clock pin passes 0.18 ns at the slow corner on
-# the extracted routes, about 125 ps at the typical one, gets a leaf buffer
-# beside it, so that the long net drives only the buffer's input.
-set_propagated_clock [all_clocks]
-set dbu [$block getDbUnitsPerMicron]
-set clock_buffers 0
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= 0.18} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[string match RM_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  puts [format "slow clock edge at %s: %.3f ns" [get_full_name $pin] $slew]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_leaf_$clock_buffers -net_name eco_leaf_net_$clock_buffers
-  incr clock_buffers
-}
-puts "registers given a leaf buffer: $clock_buffers"
-
 global_route -start_incremental
 
 # The repair estimates the nets it changes from their global routes. With
@@ -168,6 +149,30 @@ repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+
+# registers with a slow clock edge
+# A few leaf nets took long detours around the SRAMs in detailed routing (one
+# of 290 um between its pins was routed over 1,060 um in run 111), and their
+# registers saw up to 170 ps of clock transition at the typical corner against
+# 150 ps. Each register whose clock pin passes 0.18 ns at the slow corner on
+# the extracted routes, about 125 ps at the typical one, gets a leaf buffer
+# beside it, so that the long net drives only the buffer's input. This comes
+# after the repair, since the global-route estimate refused to run with the
+# new clock nets unrouted (EST-0005). The pins are picked before the repair,
+# on the extracted routes.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach {pin slew} $slow_clock_pins {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  puts [format "slow clock edge at %s: %.3f ns" [get_full_name $pin] $slew]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_leaf_$clock_buffers -net_name eco_leaf_net_$clock_buffers
+  incr clock_buffers
+}
+puts "registers given a leaf buffer: $clock_buffers"
+
 
 # Only new and resized cells may move in legalization, so that as few routed
 # nets as possible are torn up (986 nets in the first trial, which left eight
