@@ -51,7 +51,8 @@ set_propagated_clock [all_clocks]
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > 0.18 && ![string match RM_* [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {$slew ne "" && $slew > 0.18 && ![string match RM_* [$master getName]]} {
     lappend slow_clock_pins $pin $slew
   }
 }
