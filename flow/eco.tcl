@@ -142,6 +142,33 @@ if {[catch {estimate_parasitics -global_routing} message]} {
   estimate_parasitics -placement
 }
 
+# repair buffers on nets with router markers
+# A buffer that an earlier repair left right under an SRAM's pin edge drove a
+# net over two SRAMs, and the router shorted it to the SRAM's VDD pin in every
+# pass (run 111). Such a buffer is taken out, so that the repair below buffers
+# the net again from where its pins are now.
+set marked_buffers {}
+if {[file exists $build/droute/drc.rpt]} {
+  foreach {all name} [regexp -all -inline {net:(\S+)} [exec cat $build/droute/drc.rpt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(wire|place|rebuffer|split|fanout)\d+$} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set marked_buffers [$inst getName] 1
+    }
+  }
+}
+if {[dict size $marked_buffers] > 0} {
+  puts "repair buffers on marked nets taken out: [dict keys $marked_buffers]"
+  remove_buffers {*}[dict keys $marked_buffers]
+}
+
 # The repair skips nets that case analysis holds constant, which left the scan
 # enable's tree over the transition limit (run 108), so the scan ports are
 # freed while it runs.
