@@ -47,6 +47,16 @@ report_corners $out/before.rpt
 puts [exec cat $out/before.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/before_electrical.rpt
 
+set_propagated_clock [all_clocks]
+set slow_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {$slew ne "" && $slew > 0.18 && ![string match RM_* [$master getName]]} {
+    lappend slow_clock_pins $pin $slew
+  }
+}
+
 # drivers of slow nets
 # On the extracted routes the drivers of nets over the transition limit are
 # sized up in place, since a new size leaves the net and its parasitics as
@@ -119,6 +129,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
 global_route -start_incremental
 
 # The repair estimates the nets it changes from their global routes. With
@@ -131,6 +142,33 @@ if {[catch {estimate_parasitics -global_routing} message]} {
   estimate_parasitics -placement
 }
 
+# repair buffers on nets with router markers
+# A buffer that an earlier repair left right under an SRAM's pin edge drove a
+# net over two SRAMs, and the router shorted it to the SRAM's VDD pin in every
+# pass (run 111). Such a buffer is taken out, so that the repair below buffers
+# the net again from where its pins are now.
+set marked_buffers {}
+if {[file exists $build/droute/drc.rpt]} {
+  foreach {all name} [regexp -all -inline {net:(\S+)} [exec cat $build/droute/drc.rpt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(wire|place|rebuffer|split|fanout)\d+$} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set marked_buffers [$inst getName] 1
+    }
+  }
+}
+if {[dict size $marked_buffers] > 0} {
+  puts "repair buffers on marked nets taken out: [dict keys $marked_buffers]"
+  remove_buffers {*}[dict keys $marked_buffers]
+}
+
 # The repair skips nets that case analysis holds constant, which left the scan
 # enable's tree over the transition limit (run 108), so the scan ports are
 # freed while it runs.
@@ -139,6 +177,30 @@ repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+
+# registers with a slow clock edge
+# A few leaf nets took long detours around the SRAMs in detailed routing (one
+# of 290 um between its pins was routed over 1,060 um in run 111), and their
+# registers saw up to 170 ps of clock transition at the typical corner against
+# 150 ps. Each register whose clock pin passes 0.18 ns at the slow corner on
+# the extracted routes, about 125 ps at the typical one, gets a leaf buffer
+# beside it, so that the long net drives only the buffer's input. This comes
+# after the repair, since the global-route estimate refused to run with the
+# new clock nets unrouted (EST-0005). The pins are picked before the repair,
+# on the extracted routes.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach {pin slew} $slow_clock_pins {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  puts [format "slow clock edge at %s: %.3f ns" [get_full_name $pin] $slew]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_leaf_$clock_buffers -net_name eco_leaf_net_$clock_buffers
+  incr clock_buffers
+}
+puts "registers given a leaf buffer: $clock_buffers"
+
 
 # Only new and resized cells may move in legalization, so that as few routed
 # nets as possible are torn up (986 nets in the first trial, which left eight
@@ -157,11 +219,15 @@ foreach inst $locked {
 }
 set after [net_footprints]
 set touched 0
+set clock_nets {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
   set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -170,16 +236,53 @@ dict for {name pins} $after {
 }
 
 # Nets that the detailed router left with a marker are routed again as well.
-set marker_nets {}
-if {[file exists $build/droute/drc.rpt]} {
-  foreach {all name} [regexp -all -inline {net:(\S+)} [exec cat $build/droute/drc.rpt]] {
-    dict set marker_nets $name 1
+# A net that the router could not clear in its own passes came back the same
+# way (run 111: a Metal4 short with an SRAM's VDD pin, in both routings), so
+# the marker's box, widened by 1 um, is closed on its layer while the net is
+# routed again.
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
   }
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set sources ""
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer_name]} {
+      continue
+    }
+    set signal 0
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name 1
+        set signal 1
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$signal && $layer ne "NULL"} {
+      lappend ::marker_blocks [odb::dbObstruction_create $block $layer \
+        [ord::microns_to_dbu [expr {$x0 - 1.0}]] [ord::microns_to_dbu [expr {$y0 - 1.0}]] \
+        [ord::microns_to_dbu [expr {$x1 + 1.0}]] [ord::microns_to_dbu [expr {$y1 + 1.0}]]]
+    }
+  }
+  return $nets
 }
+
+set ::marker_blocks {}
+set marker_nets [marker_nets $build/droute/drc.rpt]
+puts "router markers of the detailed route: [dict size $marker_nets] nets, [llength $::marker_blocks] boxes closed"
 foreach name [dict keys $marker_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -187,7 +290,7 @@ foreach name [dict keys $marker_nets] {
     incr touched
   }
 }
-puts "ECO: $touched nets to route again"
+puts "ECO: $touched nets to route again, [llength $clock_nets] of them clock nets: $clock_nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 
 # detailed route of the touched nets
@@ -196,6 +299,29 @@ detailed_route \
   -droute_end_iter 16 \
   -output_drc $out/drc.rpt \
   -verbose 1
+foreach obstruction $::marker_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# one more round for nets that still have a marker
+set ::marker_blocks {}
+set marker_nets [marker_nets $out/drc.rpt]
+if {[dict size $marker_nets] > 0} {
+  puts "router markers of the ECO route: [dict size $marker_nets] nets, routed again"
+  foreach name [dict keys $marker_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
+  foreach obstruction $::marker_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
