@@ -24,10 +24,11 @@ COMMON := flow/settings.tcl flow/openroad.tcl
 # is rewritten only when that hash changes. A new checkout gives every file a
 # new date while the build area under /var/cache survives, so dates alone would
 # rerun the whole flow. Each stamp also hashes the previous stage's output, and
-# its rule runs after that stage is up to date.
+# its rule runs after that stage is up to date. Only contents are hashed, not
+# paths, so that the same build area serves any BUILD spelling.
 define stamp
 	@mkdir -p $(@D)
-	@md5sum $(1) | md5sum > $@.new
+	@md5sum $(1) | cut -d ' ' -f 1 | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 

@@ -12,8 +12,10 @@ read_liberty -lib -overwrite $cell_slow_lib
 read_liberty -lib -overwrite $sram_slow_lib
 
 # RTL, package first
-set sources [list rtl/hapuku_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
+# The final revision reads its patched copy of the RTL from RTL_DIR.
+set rtl [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set sources [list $rtl/hapuku_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
