@@ -18,3 +18,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 108,2026-12-20,3e00bd9,route (detailed),-0.008,-0.01,0.049,,0,605375,51.1,run 107's database; clean after 8 router passes; two antenna rounds; routed ECO with unchanged cells locked; nominal extraction (sign-off: -0.100 ns)
 109,2026-12-21,d44a92e+changes,route (detailed),0.030,0.00,0.023,0,0,608232,51.3,placement of run 009; tree and global route on capacitance scaled 1.12 (slow) and 0.88 (fast); ECO on global-route estimates; sign-off: setup and hold met; 180 slow pins over 0.75 ns
 110,2026-12-21,0981159,route (detailed),-0.083,-0.11,0.028,5,0,606964,51.2,rows 2.6 um off the SRAMs' top and bottom edges; ECO sizes up drivers of slow nets; scaled extraction (sign-off: +0.055 ns setup, +0.055 ns hold)
+111,2026-12-21,eab7367,route (detailed),0.109,0.00,0.047,3,4,613552,51.8,layer RC fitted to run 110's extraction; trunk registers get leaf buffers; 7 threads; sign-off: +0.142 ns setup; +0.072 ns hold; 0 slow pins; one clock pin at 169.9 ps; one Metal4 short at SRAM 2
+112,2026-12-21,ce679ad,route (detailed),0.132,0.00,0.034,3,0,613714,51.8,ECO on run 111's routes: repair buffer of the marked net taken out; 4 registers with slow clock edges get leaf buffers; sign-off: +0.169 ns setup; +0.061 ns hold; clocks and electrical pass
