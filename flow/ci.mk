@@ -2,12 +2,22 @@
 
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-final ci-final-function ci-final-early
 
-ci: ci-function place ci-early check-floorplan
+ci: ci-function place ci-early check-floorplan ci-final
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb
+
+# final revision: its bench on the patched copy, and its constraints on the
+# synthesized netlist, since CI does not place it
+ci-final: ci-final-function ci-final-early
+
+ci-final-function: final-source
+	signoff run $(FINAL_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final --only lock,design,bench
+
+ci-final-early: final-synth
+	signoff run $(FINAL_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final.early --early $(FINAL_BUILD)/synth/$(DESIGN).v
