@@ -7,7 +7,7 @@ KLAYOUT := klayout -zz
 OWN_CHECKS := checks
 OWN_CHECKS_MAKEFILE := flow/checks.mk
 
-.PHONY: cts route droute eco finish gds signoff clean_back
+.PHONY: cts route droute eco finish gds signoff signoff-base clean_back
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
@@ -62,7 +62,11 @@ $(BUILD)/final/$(DESIGN).gds: scripts/stream_gds.py $(BUILD)/final/$(DESIGN).odb
 	  > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
 	tail -3 $(@D)/stream.log
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
+# Both revisions: `make -j2 signoff` builds and signs them off side by side,
+# since each back end runs 7 threads.
+signoff: signoff-base signoff-final
+
+signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) $(check) &&) true
 	signoff run signoff/$(DESIGN).toml
 

@@ -1,4 +1,6 @@
-# Landing checks: the README's test command is `make ci`
+# Landing checks: the README's test command is `make -j2 ci`, whose two
+# jobs run the function checks beside the flow; each sign-off run has its own
+# output folder
 
 CONFIG := signoff/$(DESIGN).toml
 
@@ -6,11 +8,14 @@ CONFIG := signoff/$(DESIGN).toml
 
 ci: ci-function place ci-early check-floorplan ci-final
 
+# the floorplan check reads the placed database
+check-floorplan: place
+
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-early: place
-	signoff run $(CONFIG) --early $(BUILD)/place/$(DESIGN).odb
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN).early --early $(BUILD)/place/$(DESIGN).odb
 
 # final revision: its bench on the patched copy, and its constraints on the
 # synthesized netlist, since CI does not place it

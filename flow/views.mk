@@ -23,7 +23,7 @@ views-base: $(call small_views,base) $(call large_views,base)
 views-final: $(call small_views,final) $(call large_views,final)
 
 # Sign-off compares the committed views with the built ones, so it needs them first.
-signoff: views-base
+signoff-base: views-base
 signoff-final: views-final
 
 # Rules for one revision: $(1) its name, $(2) its build folder
