@@ -2,18 +2,18 @@ name,figure,value
 hapuku_dsp,bench_cycles_per_frame,12
 hapuku_dsp,bench_eq_sections,1
 hapuku_dsp,bench_latency_cycles,22
-hapuku_dsp,cell_area_um2,606964
+hapuku_dsp,cell_area_um2,613714
 hapuku_dsp,core_area_um2,1.58044e+06
 hapuku_dsp,die_area_um2,1.637e+06
 hapuku_dsp,excepted_endpoints,801
 hapuku_dsp,exceptions,17
-hapuku_dsp,hold_slack_ns,0.054886
+hapuku_dsp,hold_slack_ns,0.060557
 hapuku_dsp,latency_over_bound_cycles,-1
 hapuku_dsp,latency_spread_cycles,0
 hapuku_dsp,max_delays_ns,83.2
 hapuku_dsp,period_ns,7.3814
-hapuku_dsp,power_mw,32.5383
-hapuku_dsp,setup_slack_ns,0.054672
+hapuku_dsp,power_mw,32.7596
+hapuku_dsp,setup_slack_ns,0.168933
 hapuku_dsp,synth_cells,31687
 hapuku_dsp,timed_endpoints,22547
-hapuku_dsp,wire_length_um,1.89869e+06
+hapuku_dsp,wire_length_um,1.92714e+06

@@ -11,103 +11,119 @@ coefficients. The block is flat, one level `hapuku_dsp`, with modes `func` and
 
 ![Routed layout](runs/layout_small.png)
 
-**Status: not signed off.** The base revision is routed to GDS (run 110), and the
-whole sign-off run on it (commit 229e0f6, recorded in `runs/signoff.csv`) ends
-SIGNOFF OPEN: 27 checks pass, among them slack, DRC and LVS, while clocks and
-electrical are open. Setup and hold are met in both modes at every corner. The open
-checks stand in `signoff/pending` with their figures. The base RTL is frozen at
-commit 7277a1a.
+**Status.** The base revision is signed off: the whole `signoff run` on run 112's
+layout (commit a229157, recorded in `runs/signoff.csv`) ends SIGNOFF PASS, and the
+project's own checks pass on the same database. The final revision (crossfades) is
+**not signed off**: its flow runs from the base's grid database, but its first
+full-flow run (113) misses setup, area and the clock-tree budget, see below. The
+base RTL is frozen at commit 7277a1a.
+
+The outline is fixed for both revisions: die 1609.92 x 1016.82 um (1,636,999 um2,
+1.583:1) and core 1589.76 x 994.14 um (1,580,444 um2, 1.599:1), with the long side
+west to east.
 
 ## Targets and results
 
-Each row names the run and the commit its figure comes from. Run numbers
-refer to `runs/runs.csv` and its records; "sign-off" is the whole `signoff run`
-on run 110's layout.
+Each figure names the run and the commit it comes from. Run numbers refer to
+`runs/runs.csv` and its records; "sign-off" is the whole `signoff run` on that
+run's layout. The final revision's column holds only what has been measured.
 
-| Target (specification) | Measured | Run | Commit |
-|---|---|---|---|
-| function: bench passes, bit-exact against the reference model | 9 of 9 runs pass | sign-off bench | 229e0f6 |
-| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 | sign-off bench | 229e0f6 |
-| one bit per bus every 12-cycle frame | 12 cycles per frame | sign-off bench | 229e0f6 |
-| EQ sections per bus, 1 to 3, nearest 31,500 cells | 1 (two gave 39,806 cells) | first synthesis | 18ebbfc |
-| about 31,500 cells plus eight SRAMs | 31,687 synthesized cells | sign-off size | 229e0f6 |
-| coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches | sign-off coverage | 229e0f6 |
-| mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 (three survivors, see `doc/verification.rst`) | sign-off mutants | 229e0f6 |
-| setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.055 ns (func), every corner and mode met | sign-off slack | 229e0f6 |
-| hold at every corner, 50 ps uncertainty | +0.055 ns worst | sign-off slack | 229e0f6 |
-| transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 42 pins over 0.75 ns at the slow corner (worst 0.968 ns) | sign-off electrical | 229e0f6 |
-| clock pins at most 150 ps at typical, port registers near the mean arrival | one pin at 168.6 ps; port registers within 0.100 ns | sign-off clocks, run 110 | 229e0f6 |
-| outline 1.6:1, long side west to east, 51% at routing | core 1589.76 x 994.14 um (1.599:1), 51.2% | run 110 | 0981159 |
-| final revision near 55%, never above 56% | trial synthesis +7.3% of the base's cells, about 54.9% estimated (not placed) | crossfade trial | 7b435d6 |
-| signals on Metal1 to Metal5, power on Metal5 and TopMetal1 | held by the router's layers and the floorplan check | run 110 | 0981159 |
-| routing clean, antennas | 0 router violations, opens or shorts, 0 antenna nets, 1,898,695 um of wire | sign-off routing, antenna | 229e0f6 |
-| static IR drop within 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.057%, VSS 0.085% (105 feed points per net) | sign-off ir | 229e0f6 |
-| power in the bench workload (no target) | 32.5 mW | sign-off power | 229e0f6 |
-| DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean (density rules not run, SRAM insides not checked: notes of the tool) | sign-off drc, lvs | 229e0f6 |
+| Target (specification) | Base | Final |
+|---|---|---|
+| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy (sign-off design and bench, outside CI until this commit) |
+| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles, spread 0 (patched-copy bench) |
+| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (patched-copy bench) |
+| about 31,500 cells plus eight SRAMs (final: about 8% more logic) | 31,695 synthesized cells, 445,291 um2 (run 112) | 33,139 cells, 479,908 um2, +7.8% of area (run 113) |
+| coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | not run |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | not run |
+| setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.169 ns (reset crossing), +0.393 ns register to register (run 112, a229157) | -1.99 ns at global route (run 113, estimate) |
+| hold at every corner, 50 ps uncertainty | +0.061 ns (run 112, a229157) | -0.145 ns at global route (run 113, estimate) |
+| transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 0 pins over, worst 0.702 ns (run 112, a229157) | not routed |
+| clock pins at most 150 ps at typical, port registers near the mean arrival | worst 76.2 ps, port skew 0.258 ns (run 112, a229157) | not routed |
+| outline 1.6:1, routed utilization 51% (final: near 55%, at most 56%) | 51.8%, 613,714 um2 of cells (run 112) | 57.7% already after the clock tree (run 113) |
+| routing clean, antennas | 0 violations, opens or shorts, 0 antenna nets, 1,927,144 um of wire (run 112, a229157) | not routed |
+| static IR drop within 3% per rail, fed at the chip's TopMetal2 crossings | worst rail 0.081% (0.975 mV) with 105 feed points per net (run 112, a229157) | not run |
+| power in the bench workload (no target) | 32.8 mW (run 112, a229157) | not run |
+| DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean; density rules not run and SRAM insides not checked (notes of the tool) (run 112, a229157) | not run |
+| die, pins and SRAM placement identical in both revisions | frozen check (`make check-frozen`) | the final's start database takes them from the base's grid database |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review tables; the reference model with
-its NTF design, EQ study and SNR measurement (164.8 dB in band at -6 dBFS against a
-target of 120 dB); the full-size RTL with its testbench, coverage and mutants in CI;
-constraints for both modes, with both reset ports bounded through the bypassed
-reset synchronizers in the shift mode; the flow from synthesis to GDS with
-content-based rebuilds, including a routed ECO stage; the floorplan with wide lower
-channels, separated SRAM pairs and a well halo under each SRAM; scan in eight
-chains; clock trees; the own checks (floorplan and scan targets, SRAM spacing,
-four-state reset check, scan shift, utilization, clock skew), each seen to fail on
-a bad input; the crossfade drop as a patch in `eco/`, its trial synthesis, and its
-bench on the patched copy (ten runs pass, latency 22).
+Closed for the base revision: the specification, interface and review tables;
+the reference model; the full-size RTL with its testbench, probe bench, coverage
+and mutants in CI; constraints for both modes; the flow from synthesis to GDS with
+content-based rebuilds, including the routed ECO; scan in eight chains; clock
+trees; the own checks (floorplan and scan targets, SRAM spacing, four-state reset
+check, scan shift through all eight chains, utilization, clock skew), each seen to
+fail on a bad input; the hand-off views (`make views`, committed under `views/base`
+and checked by sign-off's `rebuilt`); the pin order table (`doc/pin_order.csv`);
+the integration notes (`doc/integration.rst`); the frozen check of outline, pins
+and SRAMs between the revisions, seen to fail on a moved SRAM, swapped pins and a
+missing database.
 
-Base RTL freeze: commit 7277a1a. The outline was set at the freeze and moved once
-afterwards, for the rule and router markers of run 105 (runs 009 and 110): die
-1609.92 x 1016.82 um (1,636,999 um2), core 1589.76 x 994.14 um (1,580,444 um2),
-SRAM strips and pins as placed by `flow/floorplan.tcl`. The routed base measures
-51.2% (606,964 um2 of cells over the core less 395,908 um2 of SRAMs).
+Run 112 closed the two misses of run 110. The 42 slow pins came from Metal5 nets
+that the estimates read at half their capacitance, so the layer values are now
+fitted to extraction (`flow/rc.tcl`, run 111). The slow clock pins came from
+registers left on trunk nets and from a leaf net that the router detoured around
+an SRAM, so the tree stage gives trunk registers their own leaf buffers and the ECO
+buffers every register with a slow clock edge on the extracted routes (run 112).
 
-Open (the first two stand in `signoff/pending` with their figures):
-- 42 pins over our own 0.75 ns transition limit at the slow corner (worst
-  0.968 ns). The routed ECO sizes up drivers on the extracted routes, but it can
-  add buffers only on estimates, which read these nets 0.2 to 0.4 ns faster than
-  sign-off;
-- one clock pin of the mixer at 168.6 ps of slew at the typical corner against
-  150 ps, on a leaf net that the ECO routed again;
-- the sign-off DRC did not run the density rules (its own note), and the layout
-  has filler cells but no metal or active fill;
-- the bench does not model synchronizer metastability or random synchronizer
-  delay; the clocks keep fixed periods in every run;
-- the IR feed points assume chip TopMetal2 rails every 201.6 um per net; the chip
-  must feed the block at least that densely (specification, Power);
-- the final revision has no sign-off configuration or layout yet.
+Open:
+- The final revision is not signed off. Its first full-flow run (113, same scripts
+  as the base, 7 threads) showed three causes to work on. The clock tree comes out
+  about 0.6 ns deeper than the base's (81 clock gates instead of 49, the latest
+  register at 2.98 ns and SRAM 2's clock at 3.13 ns), and the early-leaf step then
+  added 1,177 leaf buffers. The cell area reached 57.7% of the free core after the
+  tree, over the 56% allowed. The worst setup path is the reset crossing from
+  `rst_n` to the ring FIFO's reset synchronizer: its bound counts from the port's
+  arrival, which includes the reference register's clock arrival, so a deeper tree
+  eats into it (the SDC's comment asks for 3 ns on chip; the base keeps 0.17 ns
+  over its tighter effective bound). 143 gcells were over capacity at global route.
+- The sign-off DRC did not run the density rules (its own note), and the layout has
+  filler cells but no metal or active fill; fill is left to the chip
+  (`doc/integration.rst`).
+- Two mutants survive in sign-off's count (29 of 30, 19 of 20): "active SHIFT not
+  reset" and "result status copied in every cycle". The probe bench catches both on
+  the RTL, but sign-off's mutant check simulates a flat netlist in which the probes
+  cannot attach (`doc/verification.rst`).
+- The IR feed points assume chip TopMetal2 rails every 201.6 um per net; the chip
+  must feed the block at least that densely (specification, Power).
+- `make signoff` has not yet been run from an empty build area. From this
+  session's stage times, the base takes about 1 minute to synthesize, about 85
+  minutes from floorplan to GDS at 7 threads (40 of them in detailed routing and 25
+  in the ECO) and about 70 minutes in sign-off, so both revisions side by side
+  should take about 3 hours; this is an estimate, not a measured run.
 
 The `rtl` check passes with the table bank's stem selects and the mute history
 listed as retimed: synthesis merges five stem selects into equal mixer registers
-and keeps two mute bits inverted under other names, so the netlist has no
-register of those names, and what they feed rests on the check's random runs.
+and keeps two mute bits inverted under other names.
 
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -j2 ci
 
 It runs the sign-off tool's function checks (lock, design, bench, coverage, mutants),
 the flow through placement, `signoff run --early` on the placed database and the
-project's floorplan check. Other targets:
+project's floorplan check, and for the final revision its bench on the patched copy
+and `signoff run --early` on its synthesized netlist. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | the front end, one database per stage in `build/` |
 | `make cts`, `route`, `droute`, `eco`, `finish`, `gds` | clock trees and repair, global routing with repair and antennas, detailed routing with antenna rounds and fill, the routed ECO, final database, GDS |
-| `make views` | Liberty, LEF abstract and SDC of the block |
+| `make views` | per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and a standalone SDC per mode; `make committed-views` copies the small ones to `views/`, `make pin-order` writes `doc/pin_order.csv` |
+| `make final` | the final revision: patched copy, synthesis, start from the base's grid database, then scan to GDS in `build/crossfade` |
+| `make check-frozen` (in `flow/checks.mk`) | die, pins and SRAMs of both revisions' routed databases compared |
 | `make checks` | the project's own checks (floorplan and scan targets, four-state reset check, scan shift, utilization, clock skew) |
-| `make signoff` | everything from a clean checkout to GDS, then the own checks and `signoff run signoff/hapuku_dsp.toml` |
+| `make -j2 signoff` | both revisions from a clean checkout to GDS side by side, then the own checks and `signoff run` on each (`signoff-base`, and `signoff-final` with the frozen check) |
 | `python3 -m model.make_cases` | regenerates `tests/cases/` from the reference model |
 | `scripts/eco_apply.sh` | builds the final revision (crossfades) in a copy from `eco/crossfade.patch` |
 
-Stages rerun when the content of their inputs changes, not their dates. The flow
-runs 8 threads, and the detailed router and the ECO 14, since the router repeats
-its result only at a fixed thread count. `build/` may be a link to a cache folder.
+Stages rerun when the content of their inputs changes, not their dates or paths.
+Every stage runs 7 threads, since the router repeats its result only at a fixed
+thread count, and two revisions fit side by side on 15 cores. `build/` may be a link to a cache folder.
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS
 counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
@@ -123,4 +139,7 @@ OpenROAD flow platform in `$FLOW_HOME`, both read in place.
 | `doc/design_review.rst` | the plan reviews' findings, fixes and the tests that cover them |
 | `doc/verification.rst` | the testbench, its runs and the surviving mutants |
 | `doc/crossfade.rst` | the final revision's crossfade drop and its trial synthesis |
+| `doc/integration.rst` | what the chip provides and gets: power feed, fill, clock, port budgets, scan, resets, ring and the two revisions |
+| `doc/pin_order.csv` | every pin with its edge, layer and position, generated by `scripts/pin_order.tcl` |
+| `views/` | the committed small hand-off views of each revision |
 | `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
