@@ -5,18 +5,18 @@ Hapuku-DSP is a flat hard block of 1609.92 x 1016.82 um on IHP SG13G2, with its 
 of 1589.76 x 994.14 um placed 10.08 um in from the west and east edges and 11.34 um
 in from the south and north edges. It uses Metal1 to Metal5 for signals and TopMetal1
 for its supply straps, and leaves TopMetal2 to the chip. Unless a row says otherwise, the
-figures come from the base revision's run 110 and its sign-off (commit 229e0f6), and
-they will be updated from the run that closes the open items below. Figures marked
-*estimate* come from the typical corner alone or from an abstract model.
+figures come from the base revision's run 112 and its whole sign-off run (commit
+a229157), which ends SIGNOFF PASS. Figures marked *estimate* come from the typical
+corner alone or from an abstract model.
 
 What the chip gets
 ------------------
 
-``make views`` builds the hand-off views of both revisions from their routed
-databases. The LEF, Liberty and SDC files are committed under ``views/base`` and
-``views/final``, and the sign-off checks that they equal the ones just built. The
-GDS, netlists and SPEF are only built, into ``views/base`` and ``views/final`` of the
-build folder.
+``make views`` builds the hand-off views of both revisions from their routed databases.
+The LEF, Liberty and SDC files are committed under ``views/base``, and will be under
+``views/final`` once the final revision is routed. The sign-off checks that they equal
+the ones just built. The GDS, netlists and SPEF are only built, into ``views/base`` and
+``views/final`` of the build folder.
 
 =================== ================================== ====================================================
 View                File                               Contents
@@ -89,15 +89,15 @@ VSS     23.68 + 75.6 k, k = 0 to 20         162.54 + 201.6 j, j = 0 to 4        
 ======= =================================== ===================================== ============
 
 The specification allows a static drop of 3% of the supply on each rail. With ideal
-supplies at the 105 points, run 110 measured the block's own share at:
+supplies at the 105 points, the sign-off of run 112 measured the block's own share at:
 
 =========================== ======================== ===================================
 Figure                      Value                    Note
 =========================== ======================== ===================================
-power, bench workload       32.5 mW (27 mA at 1.2 V) *estimate*, typical corner only, no
+power, bench workload       32.8 mW (27 mA at 1.2 V) *estimate*, typical corner only, no
                                                      glitch power
-static drop on VDD          0.057% (0.68 mV)         *estimate*, at the power above
-static drop on VSS          0.085% (1.02 mV)         *estimate*, at the power above
+static drop on VDD          0.055% (0.654 mV)        *estimate*, at the power above
+static drop on VSS          0.081% (0.975 mV)        *estimate*, at the power above
 =========================== ======================== ===================================
 
 So nearly all of the 3% is left to the chip's grid from the pads to the feed points.
@@ -108,10 +108,10 @@ Fill and density
 ----------------
 
 Every free site of the rows holds a filler cell, but the layout has no metal or active
-fill. The sign-off DRC ran 862 rules of the kit's deck with no marker, without the
-density rules and with the SRAMs as black boxes, so density over the block has not been
-checked. The chip must add fill
-over the block and check density on the assembled layout.
+fill. The sign-off DRC of run 112 ran 862 rules of the kit's deck with no marker,
+without the density rules and with the SRAMs as black boxes, so density over the block
+has not been checked. The chip must add fill over the block and check density on the
+assembled layout.
 
 Clocks
 ------
@@ -119,24 +119,24 @@ Clocks
 Both clocks enter on their own pins, ``clk`` (135.4752 MHz, 7.3814 ns) on the west edge
 and ``ring_clk`` (25 MHz, 40 ns) on the south edge, and are asynchronous to each other.
 Each has its own tree inside the block. The insertion delay from the pin to the register
-clock pins, in the functional mode:
+clock pins, in the functional mode, as the sign-off's timing of run 112 reads it:
 
 ========== ======= ========== ========== ========== ============
 Clock      Corner  Earliest   Mean       Latest     Spread
                    (ns)       (ns)       (ns)       (ns)
 ========== ======= ========== ========== ========== ============
-clk        slow    1.854      2.029      2.263      0.409
-clk        typical 1.148      1.249      1.387      0.239
-clk        fast    0.752      0.815      0.908      0.156
-ring_clk   slow    0.607      0.626      0.634      0.027
-ring_clk   typical 0.376      0.389      0.396      0.020
+clk        slow    2.002      2.165      2.423      0.421
+clk        typical 1.240      1.337      1.512      0.271
+clk        fast    0.798      0.875      1.002      0.204
+ring_clk   slow    0.609      0.628      0.640      0.031
+ring_clk   typical 0.377      0.390      0.398      0.020
 ring_clk   fast    0.243      0.252      0.259      0.016
 ========== ======= ========== ========== ========== ============
 
-The registers behind the ports lie within 0.112 ns of the mean at the slow corner
-(``clk``, 23 registers) and within 0.020 ns (``ring_clk``, 246 registers). The
+The registers behind the ports lie within 0.128 ns of the mean at the slow corner
+(``clk``, 23 registers) and within 0.019 ns (``ring_clk``, 246 registers). The
 chip should balance its tree to ``clk`` as if the pin were a sink with the mean delay
-above. The models give the pin capacitance as 0.18 pF for ``clk`` and 0.056 pF for
+above. The models give the pin capacitance as 0.25 pF for ``clk`` and 0.056 pF for
 ``ring_clk`` (*estimate*, typical model).
 
 Port budgets
@@ -145,7 +145,7 @@ Port budgets
 Every budget counts from the mean clock arrival at our registers, not from the clock
 pin. An input delay of 2.6 ns on ``stem_bit`` means that the stem may arrive at our pin
 2.6 ns after the ``clk`` edge reaches the mean of our registers. At the slow corner
-that is 2.029 + 2.6 = 4.63 ns after the edge at our ``clk`` pin. If the chip clocks its
+that is 2.165 + 2.6 = 4.765 ns after the edge at our ``clk`` pin. If the chip clocks its
 launching registers at that same mean, its clock-to-output and wire must fit in 2.6 ns.
 The minimum delays are zero, so data must not change before that edge.
 
@@ -187,12 +187,13 @@ Chain  Clock      Flops   Last flop
 7      ring_clk   252     ``bridge.entries[0][38]``
 ====== ========== ======= ==================================
 
-The lengths were traced by the floorplan check on run 110's placed database, and the
-scan shift test passes 96 bits through every chain. In test mode ``scan_mode`` is high,
-which passes both resets straight through their synchronizers, and ``scan_en`` selects
-the scan inputs of every flop and opens every clock gate. The shift mode is timed with
-both clocks at 40 ns. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, so
-the tester must pulse both. Both resets must be held inactive during shift and capture.
+The lengths were traced by the floorplan check on run 112's placed database, which is
+run 111's placement, and the scan shift test passes 96 bits through every chain. In test
+mode ``scan_mode`` is high, which passes both resets straight through their
+synchronizers, and ``scan_en`` selects the scan inputs of every flop and opens every
+clock gate. The shift mode is timed with both clocks at 40 ns. Chains 0 to 6 shift on
+``clk`` and chain 7 on ``ring_clk``, so the tester must pulse both. Both resets must be
+held inactive during shift and capture.
 
 Each ``scan_out`` is the AND of its last flop and ``scan_en``, so it is low whenever
 ``scan_en`` is low, and the chip can leave the scan outputs connected in normal
@@ -244,9 +245,12 @@ function                             as in the interface document adds ``XFADE_T
                                                                   refuses with reason 4
 ``INFO``                             0x01                         0x11
 latency                              22 cycles                    22 cycles
-outline, pins, SRAMs, supply straps  as above                     identical (frozen check)
-utilization                          51.2% (run 110)              about 55% expected, not yet routed
-sign-off                             run 110, open items below    not yet run
+outline, pins, SRAMs, supply straps  as above                     taken from the base's grid database, the
+                                                                  frozen check follows once it is routed
+utilization                          51.8% (run 112)              57.7% after the clock tree (run 113), not
+                                                                  routed
+sign-off                             run 112, SIGNOFF PASS        not signed off, the whole sign-off not run
+                                     (commit a229157)
 views                                ``views/base``               ``views/final``, once the final revision is
                                                                   routed
 ==================================== ============================ ==============================================
@@ -257,14 +261,22 @@ base keep their addresses and behaviour in the final revision.
 Open items
 ----------
 
-* The sign-off run on the base is open on 42 pins over our own 0.75 ns transition
-  limit at the slow corner (worst 0.968 ns) and one clock pin at 168.6 ps of slew at the
-  typical corner against 150 ps. Setup and hold are met in both modes at every corner
-  in the sign-off's own extraction (setup +0.055 ns, hold +0.055 ns).
-* A flat analysis with our slow SPEF and ``hapuku_dsp_func.sdc`` reads -0.083 ns of
-  setup slack on one path at the slow corner, as the flow's own routed report does,
-  where the sign-off's extraction reads +0.055 ns. The chip should time the block with
-  its own extraction, or take this difference into account.
+The whole sign-off run on run 112 closed the base revision's misses of run 110. No pin
+is over our own 0.75 ns transition limit at the slow corner (worst 0.702 ns), and the
+worst register clock pin has 76.2 ps of slew at the typical corner against 150 ps. Setup
+and hold are met in both modes at every corner in the sign-off's own extraction. Setup
+has +0.169 ns on the reset crossing from ``rst_n`` to the ring FIFO's reset synchronizer
+and +0.393 ns register to register, and hold has +0.061 ns. These items remain open.
+
+* The flow's own routed report on run 112, with our scaled extraction, reads +0.132 ns
+  of setup slack at the slow corner and +0.034 ns of hold at the fast corner, where the
+  sign-off's extraction reads +0.169 ns and +0.061 ns. A flat analysis with our slow
+  SPEF and ``hapuku_dsp_func.sdc`` was not run on run 112's views. The chip should time
+  the block with its own extraction, or take this difference into account.
 * Density and fill are not checked, as said above.
-* The final revision has no routed database yet, so its views, the frozen check on it
-  and its figures are still to come.
+* The final revision is not signed off. Its first full flow, run 113, reached 57.7%
+  utilization after the clock tree, over the 56% allowed, and read -1.994 ns of setup
+  slack at the slow corner at global routing, from global-route parasitics rather than
+  extraction. It has not been routed to sign-off, so its views, the frozen check on its
+  routed database and its figures are still to come. The causes are given in "Run 113:
+  first full flow of the final revision".
