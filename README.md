@@ -69,7 +69,8 @@ an SRAM, so the tree stage gives trunk registers their own leaf buffers and the 
 buffers every register with a slow clock edge on the extracted routes (run 112).
 
 Open:
-- The final revision is not signed off. Its first full-flow run (113, same scripts
+- The final revision is not signed off, and its known misses stand in
+  `signoff/pending` under `hapuku_dsp_final`. Its first full-flow run (113, same scripts
   as the base, 7 threads) showed three causes to work on. The clock tree comes out
   about 0.6 ns deeper than the base's (81 clock gates instead of 49, the latest
   register at 2.98 ns and SRAM 2's clock at 3.13 ns), and the early-leaf step then
@@ -107,7 +108,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off tool's function checks (lock, design, bench, coverage, mutants),
 the flow through placement, `signoff run --early` on the placed database and the
 project's floorplan check, and for the final revision its bench on the patched copy
-and `signoff run --early` on its synthesized netlist. Other targets:
+and `signoff run --early` on its synthesized netlist. On a clean clone with an empty
+HOME it took 14 minutes 18 seconds (commit 9046a04). Other targets:
 
 | target | what it does |
 |---|---|
