@@ -30,9 +30,9 @@ run's layout. The final revision's column holds only what has been measured.
 
 | Target (specification) | Base | Final |
 |---|---|---|
-| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy (sign-off design and bench, outside CI until this commit) |
-| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles, spread 0 (patched-copy bench) |
-| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (patched-copy bench) |
+| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy, among them the ramp runs (sign-off bench in CI, commit 9046a04) |
+| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles, spread 0 (sign-off bench in CI, commit 9046a04) |
+| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (sign-off bench in CI, commit 9046a04) |
 | about 31,500 cells plus eight SRAMs (final: about 8% more logic) | 31,695 synthesized cells, 445,291 um2 (run 112) | 33,139 cells, 479,908 um2, +7.8% of area (run 113) |
 | coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | not run |
 | mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | not run |
