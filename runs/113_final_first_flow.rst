@@ -57,6 +57,13 @@ slave's refusal reason. Listing the stem captures under ``[[retimed]]`` did not
 change the result. The gate-level simulation passed on the same netlist, so a
 pairing problem is the likely cause, but it is not proven.
 
+A trial of the tree stage alone on this run's placement, outside the flow,
+left the SRAM clock pins out of the early-leaf step's reference. It delayed
+537 leaves instead of 1,177 (latest register at 2.99 ns), and the tree
+stage ended at 1,063,540 um2 of design area (56.4% of the free core) and
+-0.555 ns setup, the same reset crossing being worst. So the reference alone
+does not bring the area under 56%.
+
 Next steps, not taken in this run: reference the early-leaf step to the
 registers rather than the SRAM clocks, or build the gated branches earlier;
 correct the reset crossing's bound to the 3 ns on chip that its comment
