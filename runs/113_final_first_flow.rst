@@ -5,8 +5,7 @@ Run 113: first full flow of the final revision
 the outline, rows, tracks, pins, SRAMs, tap cells and supply wiring from the
 base's grid database (run 112's, identical to run 110's) and ran the base's own
 stage scripts from scan on, at 7 threads, with the fitted layer RC of run 111.
-The run went on in the background while run 112 was signed off; the figures
-below are those it had reached when this record was written.
+The run went on in the background while run 112 was signed off.
 
 =============================== ================= =================
 Figure                          base (run 112)    final (run 113)
@@ -24,6 +23,13 @@ gcells over capacity            3                 143
 global route setup, slow        -0.098 ns         -1.994 ns
 global route hold, fast         -0.212 ns         -0.145 ns
 =============================== ================= =================
+
+Detailed routing went through seven passes with 16,643, 4,715, 4,059, 1,752,
+1,660, 1,619 and 1,521 violations, 818 of the last being shorts on Metal4
+and 485 on Metal5, where the SRAMs' pins and obstructions and the Metal5
+straps over the SRAMs are. The wire had grown to 2,300,975 um (1,927,144 um
+in the base). The run was stopped there, at the end of the session, so it has
+no final database, views or sign-off.
 
 Three causes stand out.
 
