@@ -79,7 +79,9 @@ Open:
   `rst_n` to the ring FIFO's reset synchronizer: its bound counts from the port's
   arrival, which includes the reference register's clock arrival, so a deeper tree
   eats into it (the SDC's comment asks for 3 ns on chip; the base keeps 0.17 ns
-  over its tighter effective bound). 143 gcells were over capacity at global route.
+  over its tighter effective bound). 143 gcells were over capacity at global route,
+  and detailed routing was stopped after seven passes at 1,521 violations, mostly
+  Metal4 and Metal5 shorts around the SRAMs.
 - The sign-off DRC did not run the density rules (its own note), and the layout has
   filler cells but no metal or active fill; fill is left to the chip
   (`doc/integration.rst`).
