@@ -1,334 +1,18 @@
 Crossfade drop of the final revision: diff -ruN against the base, applied to a copy by scripts/eco_apply.sh
-diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
---- a/rtl/core_regs.sv
-+++ b/rtl/core_regs.sv
-@@ -3,7 +3,9 @@
- // edge, decides it there and answers three edges later with cmd_done. Gains and
- // coefficient sets sit behind clock gates because they change only on a write,
- // and each EQ section copies its shadow set to the active set at its own input
--// edge of the frame in which the commit was applied.
-+// edge of the frame in which the commit was applied. Each bus has one ramp unit
-+// that visits the stems in the mixer's order and steps every gain once a frame
-+// toward its crossfade target.
- 
- module core_regs
-   import hapuku_pkg::*;
-@@ -36,6 +38,7 @@
- 
-   output logic [3:0]            muted_history,
-   output logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0] gain,
-+  input  logic [BUSES-1:0][GAIN_WIDTH-1:0]            visited_gain,
-   output logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_active,
-   output logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_active
- );
-@@ -52,6 +55,8 @@
-   logic                  is_commit;
-   logic                  is_info;
-   logic                  is_gain;
-+  logic                  is_target;
-+  logic                  is_step;
-   logic                  is_coef;
-   logic [2:0]            coef_section;
-   logic                  coef_bus;
-@@ -78,6 +83,18 @@
-   logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_shadow;
-   logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_shadow;
- 
-+  logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0]       target;
-+  logic [STEMS-1:0][BUSES-1:0][XFADE_STEP_WIDTH-1:0] step;
-+  logic [STEMS-1:0]                                  ramp_capture;
-+  logic [STEMS-1:0]                                  read_stem;
-+  logic [STEMS-1:0]                                  visit;
-+  logic [BUSES-1:0][GAIN_WIDTH-1:0]                  visited_target;
-+  logic [BUSES-1:0][XFADE_STEP_WIDTH-1:0]            visited_step;
-+  logic [STEMS-1:0]                                  ramp_write;
-+  logic                                              ramp_writing;
-+  logic [BUSES-1:0][GAIN_WIDTH-1:0]                  ramp_next;
-+  logic [BUSES-1:0][GAIN_WIDTH-1:0]                  gain_data;
-+
-   // apply edge
-   // Before lock the frame timer's phase means nothing, so a local count keeps
-   // the ring served at the same rate until the first strobe arrives.
-@@ -101,6 +118,8 @@
-   assign is_commit = cmd_addr == ADDR_EQ_COMMIT;
-   assign is_info = cmd_addr == ADDR_INFO;
-   assign is_gain = cmd_addr[11:4] == ADDR_GAIN_BASE[11:4];
-+  assign is_target = cmd_addr[11:4] == ADDR_XFADE_TARGET_BASE[11:4];
-+  assign is_step = cmd_addr[11:4] == ADDR_XFADE_STEP_BASE[11:4];
- 
-   assign coef_section = cmd_addr[7:5];
-   assign coef_bus = cmd_addr[4];
-@@ -120,7 +139,7 @@
-       if (cmd_write) begin
-         reason = REASON_READ_ONLY;
-       end
--    end else if (!(is_control || is_status || is_commit || is_gain || is_coef)) begin
-+    end else if (!(is_control || is_status || is_commit || is_gain || is_target || is_step || is_coef)) begin
-       reason = REASON_UNMAPPED;
-     end
-   end
-@@ -156,6 +175,12 @@
-     if (is_gain) begin
-       read_value[GAIN_WIDTH-1:0] = gain[cmd_addr[3:1]][cmd_addr[0]];
-     end
-+    if (is_target) begin
-+      read_value[GAIN_WIDTH-1:0] = visited_target[cmd_addr[0]];
-+    end
-+    if (is_step) begin
-+      read_value[XFADE_STEP_WIDTH-1:0] = visited_step[cmd_addr[0]];
-+    end
-     if (is_coef) begin
-       if (coef_select == SHIFT_SELECT) begin
-         read_value[SHIFT_WIDTH-1:0] = shift_shadow[coef_section][coef_bus];
-@@ -254,18 +279,114 @@
-   // Gates stay open during reset, so that a simulator that misses the reset's
-   // first edge still loads the reset values at a clock edge.
- 
--  // gains
-+  // ramp schedule
-+  // The ramp of stem s reads its gain at E5+s, the edge at which the mixer takes
-+  // it, and writes the next gain at E6+s. These slots never meet the apply edge,
-+  // so a ring write and a ramp step never load the same register at once. The
-+  // phase rests outside the frame until lock, so the ramps wait for it too.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      ramp_capture <= '0;
-+      ramp_write <= '0;
-+    end else begin
-+      for (int stem = 0; stem < STEMS; stem++) begin
-+        ramp_capture[stem] <= phase == 4'((RAMP_CAPTURE_EDGE + stem - 1) % FRAME_CYCLES);
-+      end
-+      ramp_write <= ramp_capture;
-+    end
-+  end
-+
-+  assign ramp_writing = |ramp_write;
-+
-+  // Reads of targets and steps go through the ramp units' selects, which are
-+  // free at the apply edge.
-+  always_comb begin
-+    for (int stem = 0; stem < STEMS; stem++) begin
-+      read_stem[stem] = cmd_addr[3:1] == 3'(stem);
-+    end
-+  end
-+
-+  assign visit = |ramp_capture ? ramp_capture : read_stem;
-+
-+  // ramp units
-+  for (genvar bus = 0; bus < BUSES; bus++) begin : ramp
-+    logic [GAIN_WIDTH-1:0]       selected_gain;
-+    logic [GAIN_WIDTH-1:0]       selected_target;
-+    logic [XFADE_STEP_WIDTH-1:0] selected_step;
-+    logic                        falling;
-+    logic [GAIN_WIDTH:0]         moved;
-+    logic                        target_falling;
-+    logic [GAIN_WIDTH-1:0]       target_value;
-+    logic [GAIN_WIDTH:0]         candidate;
-+    logic [GAIN_WIDTH+1:0]       remaining;
-+    logic                        reached;
-+
-+    assign selected_gain = visited_gain[bus];
-+    assign visited_target[bus] = selected_target;
-+    assign visited_step[bus] = selected_step;
-+
-+    always_comb begin
-+      selected_target = '0;
-+      selected_step = '0;
-+      for (int stem = 0; stem < STEMS; stem++) begin
-+        selected_target |= target[stem][bus] & {GAIN_WIDTH{visit[stem]}};
-+        selected_step |= step[stem][bus] & {XFADE_STEP_WIDTH{visit[stem]}};
-+      end
-+    end
-+
-+    // one step toward the target
-+    assign falling = $signed(selected_target) < $signed(selected_gain);
-+    assign moved = falling ? {selected_gain[GAIN_WIDTH-1], selected_gain} - (GAIN_WIDTH+1)'(selected_step)
-+                           : {selected_gain[GAIN_WIDTH-1], selected_gain} + (GAIN_WIDTH+1)'(selected_step);
-+
-+    always_ff @(posedge clk or negedge rst_n) begin
-+      if (!rst_n) begin
-+        target_falling <= 1'b0;
-+        target_value <= '0;
-+        candidate <= '0;
-+      end else begin
-+        target_falling <= falling;
-+        target_value <= selected_target;
-+        candidate <= moved;
-+      end
-+    end
-+
-+    // stop exactly at the target
-+    // The candidate may pass the 18-bit range only when it passes the target
-+    // too, so it is kept to 19 bits here and never stored in that case.
-+    assign remaining = {{2{target_value[GAIN_WIDTH-1]}}, target_value} - {candidate[GAIN_WIDTH], candidate};
-+    assign reached = target_falling ? !remaining[GAIN_WIDTH+1] : remaining[GAIN_WIDTH+1] || remaining == '0;
-+    assign ramp_next[bus] = reached ? target_value : candidate[GAIN_WIDTH-1:0];
-+
-+    assign gain_data[bus] = ramp_writing ? ramp_next[bus] : cmd_wdata[GAIN_WIDTH-1:0];
-+  end
-+
-+  // Gates stay open during reset, so that a simulator that misses the reset's
-+  // first edge still loads the reset values at a clock edge.
-+
-+  // gains, crossfade targets and steps
-+  // A gain write also sets the target, which stops a running ramp.
-   for (genvar stem = 0; stem < STEMS; stem++) begin : gain_bank
-     for (genvar bus = 0; bus < BUSES; bus++) begin : gain_word
--      logic                  load;
--      logic                  gated_clk;
--      logic [GAIN_WIDTH-1:0] value;
--
--      assign load = write_accepted && is_gain && cmd_addr[3:0] == 4'(2 * stem + bus);
-+      logic                        index_hit;
-+      logic                        load;
-+      logic                        target_load;
-+      logic                        step_load;
-+      logic                        gated_clk;
-+      logic                        target_clk;
-+      logic                        step_clk;
-+      logic [GAIN_WIDTH-1:0]       value;
-+      logic [GAIN_WIDTH-1:0]       target_word;
-+      logic [XFADE_STEP_WIDTH-1:0] step_word;
-+
-+      assign index_hit = write_accepted && cmd_addr[3:0] == 4'(2 * stem + bus);
-+      assign load = index_hit && is_gain;
-+      assign target_load = index_hit && (is_gain || is_target);
-+      assign step_load = index_hit && is_step;
- 
-       clock_gate gate (
-         .clk(clk),
--        .enable(load || !rst_n),
-+        .enable(load || ramp_write[stem] || !rst_n),
-         .test_enable(scan_en),
-         .gclk(gated_clk)
-       );
-@@ -274,11 +395,43 @@
-         if (!rst_n) begin
-           value <= '0;
-         end else begin
--          value <= cmd_wdata[GAIN_WIDTH-1:0];
-+          value <= gain_data[bus];
-+        end
-+      end
-+
-+      clock_gate target_gate (
-+        .clk(clk),
-+        .enable(target_load || !rst_n),
-+        .test_enable(scan_en),
-+        .gclk(target_clk)
-+      );
-+
-+      always_ff @(posedge target_clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+          target_word <= '0;
-+        end else begin
-+          target_word <= cmd_wdata[GAIN_WIDTH-1:0];
-+        end
-+      end
-+
-+      clock_gate step_gate (
-+        .clk(clk),
-+        .enable(step_load || !rst_n),
-+        .test_enable(scan_en),
-+        .gclk(step_clk)
-+      );
-+
-+      always_ff @(posedge step_clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+          step_word <= '0;
-+        end else begin
-+          step_word <= cmd_wdata[XFADE_STEP_WIDTH-1:0];
-         end
-       end
- 
-       assign gain[stem][bus] = value;
-+      assign target[stem][bus] = target_word;
-+      assign step[stem][bus] = step_word;
-     end
-   end
- 
-diff -ruN -x __pycache__ a/rtl/hapuku_dsp.sv b/rtl/hapuku_dsp.sv
---- a/rtl/hapuku_dsp.sv
-+++ b/rtl/hapuku_dsp.sv
-@@ -62,6 +62,7 @@
-   logic [SAMPLE_WIDTH-1:0]              fir_value;
- 
-   logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0] gain;
-+  logic [BUSES-1:0][GAIN_WIDTH-1:0] visited_gain;
-   logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_active;
-   logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_active;
- 
-@@ -183,7 +184,8 @@
-     .fir_value(fir_value),
-     .gain(gain),
-     .x_left(sample_left[0]),
--    .x_right(sample_right[0])
-+    .x_right(sample_right[0]),
-+    .visited_gain(visited_gain)
-   );
- 
-   // EQ chain
-@@ -274,6 +276,7 @@
-     .frame_error(frame_error),
-     .muted_history(muted_history),
-     .gain(gain),
-+    .visited_gain(visited_gain),
-     .coef_active(coef_active),
-     .shift_active(shift_active)
-   );
-diff -ruN -x __pycache__ a/rtl/hapuku_pkg.sv b/rtl/hapuku_pkg.sv
---- a/rtl/hapuku_pkg.sv
-+++ b/rtl/hapuku_pkg.sv
-@@ -13,6 +13,7 @@
-   localparam int TABLE_WIDTH = 32;
-   localparam int SAMPLE_WIDTH = 24;
-   localparam int GAIN_WIDTH = 18;
-+  localparam int XFADE_STEP_WIDTH = 8;
-   localparam int COEF_WIDTH = 28;
-   localparam int SHIFT_WIDTH = 4;
-   localparam int COEFS_PER_BUS = 5;
-@@ -47,7 +48,7 @@
-   localparam logic [11:0] ADDR_XFADE_STEP_BASE = 12'h830;
-   localparam logic [11:0] ADDR_EQ_BASE = 12'h900;
- 
--  localparam logic [3:0] REVISION = 4'd0;
-+  localparam logic [3:0] REVISION = 4'd1;
- 
-   // frame schedule: phases of the 12-cycle frame
-   localparam int APPLY_PHASE = 4;
-@@ -58,6 +59,7 @@
-   localparam int TABLE_READ_EDGE = 1;
-   localparam int MIX_PRODUCT_EDGE = 5;
-   localparam int MIX_ACCUMULATE_EDGE = 7;
-+  localparam int RAMP_CAPTURE_EDGE = MIX_PRODUCT_EDGE;
-   localparam int REQUANTIZER_EDGE = EQ_INPUT_EDGE + EQ_SECTION_CYCLES * EQ_SECTIONS;
-   localparam int REQUANTIZER_CYCLES = 2;
-   localparam int OUTPUT_EDGE = REQUANTIZER_EDGE + 1 + REQUANTIZER_CYCLES + 1;
-diff -ruN -x __pycache__ a/rtl/mix_bus.sv b/rtl/mix_bus.sv
---- a/rtl/mix_bus.sv
-+++ b/rtl/mix_bus.sv
-@@ -15,7 +15,8 @@
-   input  logic [SAMPLE_WIDTH-1:0]                      fir_value,
-   input  logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0]  gain,
-   output logic [SAMPLE_WIDTH-1:0]                      x_left,
--  output logic [SAMPLE_WIDTH-1:0]                      x_right
-+  output logic [SAMPLE_WIDTH-1:0]                      x_right,
-+  output logic [BUSES-1:0][GAIN_WIDTH-1:0]             visited_gain
- );
- 
-   localparam int DIGITS = SAMPLE_WIDTH / 2;
-@@ -226,6 +227,11 @@
-     end
-   end
- 
-+  // The crossfade ramps step the gain that the mixer takes, so they share its select.
-+  for (genvar bus = 0; bus < BUSES; bus++) begin : visited
-+    assign visited_gain[bus] = lane[bus].stem_gain;
-+  end
-+
-   assign x_left = lane[0].eq_input;
-   assign x_right = lane[1].eq_input;
- 
+diff -ruN -x __pycache__ a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -43,7 +43,9 @@
+       "+test=commit",
+       "+test=overload",
+       "+test=framing",
+-      "+test=registers"
++      "+test=registers",
++      "+test=crossfade",
++      "+test=ramp_writes"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff -ruN -x __pycache__ a/model/hapuku_model.py b/model/hapuku_model.py
 --- a/model/hapuku_model.py
 +++ b/model/hapuku_model.py
@@ -576,6 +260,337 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
      # no model comparison
      runs["ring_rate"] = dict(epochs=[], run=[], frames=int(start + 800))
      runs["registers"] = dict(epochs=[], run=[], frames=int(start + 4000))
+diff -ruN -x __pycache__ a/rtl/core_regs.sv b/rtl/core_regs.sv
+--- a/rtl/core_regs.sv
++++ b/rtl/core_regs.sv
+@@ -3,7 +3,9 @@
+ // edge, decides it there and answers three edges later with cmd_done. Gains and
+ // coefficient sets sit behind clock gates because they change only on a write,
+ // and each EQ section copies its shadow set to the active set at its own input
+-// edge of the frame in which the commit was applied.
++// edge of the frame in which the commit was applied. Each bus has one ramp unit
++// that visits the stems in the mixer's order and steps every gain once a frame
++// toward its crossfade target.
+ 
+ module core_regs
+   import hapuku_pkg::*;
+@@ -36,6 +38,8 @@
+ 
+   output logic [3:0]            muted_history,
+   output logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0] gain,
++  input  logic [BUSES-1:0][GAIN_WIDTH-1:0]            visited_gain,
++  input  logic [STEMS-1:0]                            stem_select,
+   output logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_active,
+   output logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_active
+ );
+@@ -52,6 +56,8 @@
+   logic                  is_commit;
+   logic                  is_info;
+   logic                  is_gain;
++  logic                  is_target;
++  logic                  is_step;
+   logic                  is_coef;
+   logic [2:0]            coef_section;
+   logic                  coef_bus;
+@@ -78,6 +84,17 @@
+   logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_shadow;
+   logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_shadow;
+ 
++  logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0]       target;
++  logic [STEMS-1:0][BUSES-1:0][XFADE_STEP_WIDTH-1:0] step;
++  logic [STEMS-1:0]                                  read_stem;
++  logic [STEMS-1:0]                                  visit;
++  logic [BUSES-1:0][GAIN_WIDTH-1:0]                  visited_target;
++  logic [BUSES-1:0][XFADE_STEP_WIDTH-1:0]            visited_step;
++  logic [STEMS-1:0]                                  ramp_write;
++  logic                                              ramp_writing;
++  logic [BUSES-1:0][GAIN_WIDTH-1:0]                  ramp_next;
++  logic [BUSES-1:0][GAIN_WIDTH-1:0]                  gain_data;
++
+   // apply edge
+   // Before lock the frame timer's phase means nothing, so a local count keeps
+   // the ring served at the same rate until the first strobe arrives.
+@@ -101,6 +118,8 @@
+   assign is_commit = cmd_addr == ADDR_EQ_COMMIT;
+   assign is_info = cmd_addr == ADDR_INFO;
+   assign is_gain = cmd_addr[11:4] == ADDR_GAIN_BASE[11:4];
++  assign is_target = cmd_addr[11:4] == ADDR_XFADE_TARGET_BASE[11:4];
++  assign is_step = cmd_addr[11:4] == ADDR_XFADE_STEP_BASE[11:4];
+ 
+   assign coef_section = cmd_addr[7:5];
+   assign coef_bus = cmd_addr[4];
+@@ -120,7 +139,7 @@
+       if (cmd_write) begin
+         reason = REASON_READ_ONLY;
+       end
+-    end else if (!(is_control || is_status || is_commit || is_gain || is_coef)) begin
++    end else if (!(is_control || is_status || is_commit || is_gain || is_target || is_step || is_coef)) begin
+       reason = REASON_UNMAPPED;
+     end
+   end
+@@ -156,6 +175,12 @@
+     if (is_gain) begin
+       read_value[GAIN_WIDTH-1:0] = gain[cmd_addr[3:1]][cmd_addr[0]];
+     end
++    if (is_target) begin
++      read_value[GAIN_WIDTH-1:0] = visited_target[cmd_addr[0]];
++    end
++    if (is_step) begin
++      read_value[XFADE_STEP_WIDTH-1:0] = visited_step[cmd_addr[0]];
++    end
+     if (is_coef) begin
+       if (coef_select == SHIFT_SELECT) begin
+         read_value[SHIFT_WIDTH-1:0] = shift_shadow[coef_section][coef_bus];
+@@ -254,18 +279,111 @@
+   // Gates stay open during reset, so that a simulator that misses the reset's
+   // first edge still loads the reset values at a clock edge.
+ 
+-  // gains
++  // ramp schedule
++  // The ramp of stem s reads its gain at E5+s, the edge at which the mixer takes
++  // it, so it uses the mixer's stem select, and writes the next gain at E6+s.
++  // These slots never meet the apply edge, so a ring write and a ramp step never
++  // load the same register at once. The phase rests outside the frame until
++  // lock, so the ramps wait for it too.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ramp_write <= '0;
++    end else begin
++      ramp_write <= stem_select;
++    end
++  end
++
++  assign ramp_writing = |ramp_write;
++
++  // Reads of targets and steps go through the ramp units' selects, which are
++  // free at the apply edge.
++  always_comb begin
++    for (int stem = 0; stem < STEMS; stem++) begin
++      read_stem[stem] = cmd_addr[3:1] == 3'(stem);
++    end
++  end
++
++  assign visit = |stem_select ? stem_select : read_stem;
++
++  // ramp units
++  for (genvar bus = 0; bus < BUSES; bus++) begin : ramp
++    logic [GAIN_WIDTH-1:0]       selected_gain;
++    logic [GAIN_WIDTH-1:0]       selected_target;
++    logic [XFADE_STEP_WIDTH-1:0] selected_step;
++    logic                        falling;
++    logic [GAIN_WIDTH:0]         moved;
++    logic                        target_falling;
++    logic [GAIN_WIDTH-1:0]       target_value;
++    logic [GAIN_WIDTH:0]         candidate;
++    logic [GAIN_WIDTH+1:0]       remaining;
++    logic                        reached;
++
++    assign selected_gain = visited_gain[bus];
++    assign visited_target[bus] = selected_target;
++    assign visited_step[bus] = selected_step;
++
++    always_comb begin
++      selected_target = '0;
++      selected_step = '0;
++      for (int stem = 0; stem < STEMS; stem++) begin
++        selected_target |= target[stem][bus] & {GAIN_WIDTH{visit[stem]}};
++        selected_step |= step[stem][bus] & {XFADE_STEP_WIDTH{visit[stem]}};
++      end
++    end
++
++    // one step toward the target
++    assign falling = $signed(selected_target) < $signed(selected_gain);
++    assign moved = falling ? {selected_gain[GAIN_WIDTH-1], selected_gain} - (GAIN_WIDTH+1)'(selected_step)
++                           : {selected_gain[GAIN_WIDTH-1], selected_gain} + (GAIN_WIDTH+1)'(selected_step);
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        target_falling <= 1'b0;
++        target_value <= '0;
++        candidate <= '0;
++      end else begin
++        target_falling <= falling;
++        target_value <= selected_target;
++        candidate <= moved;
++      end
++    end
++
++    // stop exactly at the target
++    // The candidate may pass the 18-bit range only when it passes the target
++    // too, so it is kept to 19 bits here and never stored in that case.
++    assign remaining = {{2{target_value[GAIN_WIDTH-1]}}, target_value} - {candidate[GAIN_WIDTH], candidate};
++    assign reached = target_falling ? !remaining[GAIN_WIDTH+1] : remaining[GAIN_WIDTH+1] || remaining == '0;
++    assign ramp_next[bus] = reached ? target_value : candidate[GAIN_WIDTH-1:0];
++
++    assign gain_data[bus] = ramp_writing ? ramp_next[bus] : cmd_wdata[GAIN_WIDTH-1:0];
++  end
++
++  // Gates stay open during reset, so that a simulator that misses the reset's
++  // first edge still loads the reset values at a clock edge.
++
++  // gains, crossfade targets and steps
++  // A gain write also sets the target, which stops a running ramp.
+   for (genvar stem = 0; stem < STEMS; stem++) begin : gain_bank
+     for (genvar bus = 0; bus < BUSES; bus++) begin : gain_word
+-      logic                  load;
+-      logic                  gated_clk;
+-      logic [GAIN_WIDTH-1:0] value;
+-
+-      assign load = write_accepted && is_gain && cmd_addr[3:0] == 4'(2 * stem + bus);
++      logic                        index_hit;
++      logic                        load;
++      logic                        target_load;
++      logic                        step_load;
++      logic                        gated_clk;
++      logic                        target_clk;
++      logic                        step_clk;
++      logic [GAIN_WIDTH-1:0]       value;
++      logic [GAIN_WIDTH-1:0]       target_word;
++      logic [XFADE_STEP_WIDTH-1:0] step_word;
++
++      assign index_hit = write_accepted && cmd_addr[3:0] == 4'(2 * stem + bus);
++      assign load = index_hit && is_gain;
++      assign target_load = index_hit && (is_gain || is_target);
++      assign step_load = index_hit && is_step;
+ 
+       clock_gate gate (
+         .clk(clk),
+-        .enable(load || !rst_n),
++        .enable(load || ramp_write[stem] || !rst_n),
+         .test_enable(scan_en),
+         .gclk(gated_clk)
+       );
+@@ -274,11 +392,43 @@
+         if (!rst_n) begin
+           value <= '0;
+         end else begin
+-          value <= cmd_wdata[GAIN_WIDTH-1:0];
++          value <= gain_data[bus];
++        end
++      end
++
++      clock_gate target_gate (
++        .clk(clk),
++        .enable(target_load || !rst_n),
++        .test_enable(scan_en),
++        .gclk(target_clk)
++      );
++
++      always_ff @(posedge target_clk or negedge rst_n) begin
++        if (!rst_n) begin
++          target_word <= '0;
++        end else begin
++          target_word <= cmd_wdata[GAIN_WIDTH-1:0];
++        end
++      end
++
++      clock_gate step_gate (
++        .clk(clk),
++        .enable(step_load || !rst_n),
++        .test_enable(scan_en),
++        .gclk(step_clk)
++      );
++
++      always_ff @(posedge step_clk or negedge rst_n) begin
++        if (!rst_n) begin
++          step_word <= '0;
++        end else begin
++          step_word <= cmd_wdata[XFADE_STEP_WIDTH-1:0];
+         end
+       end
+ 
+       assign gain[stem][bus] = value;
++      assign target[stem][bus] = target_word;
++      assign step[stem][bus] = step_word;
+     end
+   end
+ 
+diff -ruN -x __pycache__ a/rtl/hapuku_dsp.sv b/rtl/hapuku_dsp.sv
+--- a/rtl/hapuku_dsp.sv
++++ b/rtl/hapuku_dsp.sv
+@@ -62,6 +62,8 @@
+   logic [SAMPLE_WIDTH-1:0]              fir_value;
+ 
+   logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0] gain;
++  logic [BUSES-1:0][GAIN_WIDTH-1:0] visited_gain;
++  logic [STEMS-1:0] stem_select;
+   logic [EQ_SECTIONS-1:0][BUSES-1:0][COEFS_PER_BUS-1:0][COEF_WIDTH-1:0] coef_active;
+   logic [EQ_SECTIONS-1:0][BUSES-1:0][SHIFT_WIDTH-1:0] shift_active;
+ 
+@@ -183,7 +185,9 @@
+     .fir_value(fir_value),
+     .gain(gain),
+     .x_left(sample_left[0]),
+-    .x_right(sample_right[0])
++    .x_right(sample_right[0]),
++    .visited_gain(visited_gain),
++    .stem_select(stem_select)
+   );
+ 
+   // EQ chain
+@@ -274,6 +278,8 @@
+     .frame_error(frame_error),
+     .muted_history(muted_history),
+     .gain(gain),
++    .visited_gain(visited_gain),
++    .stem_select(stem_select),
+     .coef_active(coef_active),
+     .shift_active(shift_active)
+   );
+diff -ruN -x __pycache__ a/rtl/hapuku_pkg.sv b/rtl/hapuku_pkg.sv
+--- a/rtl/hapuku_pkg.sv
++++ b/rtl/hapuku_pkg.sv
+@@ -13,6 +13,7 @@
+   localparam int TABLE_WIDTH = 32;
+   localparam int SAMPLE_WIDTH = 24;
+   localparam int GAIN_WIDTH = 18;
++  localparam int XFADE_STEP_WIDTH = 8;
+   localparam int COEF_WIDTH = 28;
+   localparam int SHIFT_WIDTH = 4;
+   localparam int COEFS_PER_BUS = 5;
+@@ -47,7 +48,7 @@
+   localparam logic [11:0] ADDR_XFADE_STEP_BASE = 12'h830;
+   localparam logic [11:0] ADDR_EQ_BASE = 12'h900;
+ 
+-  localparam logic [3:0] REVISION = 4'd0;
++  localparam logic [3:0] REVISION = 4'd1;
+ 
+   // frame schedule: phases of the 12-cycle frame
+   localparam int APPLY_PHASE = 4;
+diff -ruN -x __pycache__ a/rtl/mix_bus.sv b/rtl/mix_bus.sv
+--- a/rtl/mix_bus.sv
++++ b/rtl/mix_bus.sv
+@@ -15,7 +15,9 @@
+   input  logic [SAMPLE_WIDTH-1:0]                      fir_value,
+   input  logic [STEMS-1:0][BUSES-1:0][GAIN_WIDTH-1:0]  gain,
+   output logic [SAMPLE_WIDTH-1:0]                      x_left,
+-  output logic [SAMPLE_WIDTH-1:0]                      x_right
++  output logic [SAMPLE_WIDTH-1:0]                      x_right,
++  output logic [BUSES-1:0][GAIN_WIDTH-1:0]             visited_gain,
++  output logic [STEMS-1:0]                             stem_select
+ );
+ 
+   localparam int DIGITS = SAMPLE_WIDTH / 2;
+@@ -43,7 +45,6 @@
+ 
+   localparam logic [PRODUCT_WIDTH-1:0] SIGN_CORRECTION = sign_correction();
+ 
+-  logic [STEMS-1:0]  stem_select;
+   logic              round_load;
+   logic              output_load;
+   logic [DIGITS-1:0] digit_one;
+@@ -226,6 +227,11 @@
+     end
+   end
+ 
++  // The crossfade ramps step the gain that the mixer takes, so they share its select.
++  for (genvar bus = 0; bus < BUSES; bus++) begin : visited
++    assign visited_gain[bus] = lane[bus].stem_gain;
++  end
++
+   assign x_left = lane[0].eq_input;
+   assign x_right = lane[1].eq_input;
+ 
 diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
 --- a/tb/hapuku_tb.sv
 +++ b/tb/hapuku_tb.sv
@@ -802,16 +817,3 @@ diff -ruN -x __pycache__ a/tb/hapuku_tb.sv b/tb/hapuku_tb.sv
          run_started = 1'b1;
          wait (run_finished);
        end
---- a/design.json
-+++ b/design.json
-@@ -43,7 +43,9 @@
-       "+test=commit",
-       "+test=overload",
-       "+test=framing",
--      "+test=registers"
-+      "+test=registers",
-+      "+test=crossfade",
-+      "+test=ramp_writes"
-     ]
-   },
-   "spec": "doc/specification.rst",

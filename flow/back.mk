@@ -17,7 +17,7 @@ finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/cts/inputs.md5: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,flow/cts.tcl flow/rc.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/cts.tcl flow/tree_tuning.tcl flow/rc.tcl $(COMMON) $(SDC) $<)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.md5
 	mkdir -p $(@D)

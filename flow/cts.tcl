@@ -32,6 +32,16 @@ proc report_corners {file} {
 # Leaf clusters of up to 100 um left history clock pins at 228 ps of slew at
 # the typical corner in sign-off (run 105), over the 150 ps allowed, so they
 # span at most 60 um.
+#
+# The final revision's flow (flow/final.mk) sets TREE_MACRO_CLUSTERS and
+# TREE_TUNING. With its 81 clock gates, the builder's default groups of four
+# gates on one leaf mixed shallow and deep gated branches, and its delay chains
+# then put most registers 0.3 to 0.6 ns after the deepest branch (run 113).
+# The base is built with neither.
+set tree_options {}
+if {[info exists ::env(TREE_MACRO_CLUSTERS)]} {
+  lappend tree_options -macro_clustering_size $::env(TREE_MACRO_CLUSTERS)
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
@@ -42,7 +52,11 @@ clock_tree_synthesis \
   -distance_between_buffers 200 \
   -balance_levels \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
+if {[info exists ::env(TREE_TUNING)]} {
+  source flow/tree_tuning.tcl
+}
 
 # registers on trunk nets
 # The builder leaves a few registers on nets that also feed tree buffers. Such

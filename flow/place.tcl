@@ -41,6 +41,9 @@ buffer_ports -buffer_cell sg13g2_buf_4
 set tie_library [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
 repair_tie_fanout -separation 4 $tie_library/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 4 $tie_library/sg13g2_tiehi/L_HI
+if {[info exists ::env(TIE_SHARING)]} {
+  source flow/tie_sharing.tcl
+}
 
 # electrical repair
 estimate_parasitics -placement
