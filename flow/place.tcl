@@ -18,8 +18,12 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # global placement
-# The scan stage's placement is the starting point.
-global_placement -skip_initial_place -timing_driven -routability_driven -density 0.62
+# The scan stage's placement is the starting point. The final revision's flow
+# sets PLACE_DENSITY to 0.76: at 0.62 its 8% more logic spread the mixer
+# across SRAM 7, whose Metal1 to Metal4 blockage made the router detour the
+# nets between its halves (run 114).
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
 # The scan stage holds the read registers in front of their SRAM pins until
 # here.

@@ -9,6 +9,19 @@
 # later than that deepest branch and none would fall more than the spread
 # bound below it. Sourced by cts.tcl right after the build.
 
+# clock port buffer
+# The clk pin sits on the west edge, about 1 mm of wire from the tree's first
+# buffers, and the port's own driver took 0.38 ns to charge it at global route
+# (360 fF, 0.58 ns slew), with 0.3 ns more in the next buffer. A 16x buffer at
+# the pin moves every clk register about as much earlier, and so the register
+# that the port budgets refer to.
+set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set port_box [$port_pin getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu + 4.0}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets clk] -location [list $port_x $port_y] \
+  -buffer_name clock_port_buffer -net_name clock_port_net
+
 set trim_margin 0.03
 set trim_floor 0.30
 
