@@ -74,7 +74,7 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.md5
 	$(OPENROAD) -log $(@D)/scan.log flow/scan.tcl
 
 $(BUILD)/place/inputs.md5: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,flow/place.tcl flow/tie_sharing.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/place.tcl flow/tie_sharing.tcl flow/channel_blockage.tcl $(COMMON) $(SDC) $<)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.md5
 	mkdir -p $(@D)

@@ -90,8 +90,10 @@ Ramp units
 ----------
 
 Each bus has one ramp unit, shared by its eight stems. The mixer takes the gain of stem s
-at edge E5+s, and the ramp unit visits the same stem at the same edge, so it reuses the
-mixer's gain select and needs its own select only for the target and the step.
+at edge E5+s, and the ramp unit visits the same stem at the same edge, so it takes both its
+schedule and the gain from the mixer's stem select and needs its own select only for the
+target and the step. A copy of the stem select in the ramp logic would be merged with the
+mixer's by synthesis, and the sign-off ``rtl`` check could not pair it (run 114).
 
 ====== ==================================================================================
 Edge   Ramp unit of bus b, stem s

@@ -14,12 +14,13 @@ FINAL_ENV := BUILD=$(FINAL_BUILD) THREADS=$(FINAL_THREADS) BASE_GRID_DB=$(BASE_G
 
 # The base's own stage rules build scan to GDS in the final's folder. The start
 # database is made by the rules below, so the stage make must never remake it
-# (-o), and its stamp hashes it like any other stage output. Four settings
-# differ from the base: a higher placement density, tie cells shared by nearby
-# loads, clock gates grouped at most two on a leaf of the top tree, and the
-# tree's tuning (clock port buffer, delay chains trimmed), in the placement and
-# clock tree scripts (run 114).
-FINAL_TUNING := PLACE_DENSITY=0.76 TIE_SHARING=1 TREE_MACRO_CLUSTERS=2 TREE_TUNING=1
+# (-o), and its stamp hashes it like any other stage output. Five settings
+# differ from the base: a higher placement density, a soft blockage in strip
+# A's lower channel, tie cells shared by nearby loads, clock gates grouped at
+# most two on a leaf of the top tree, and the tree's tuning (clock port buffer,
+# delay chains trimmed), in the placement and clock tree scripts (runs 114
+# and 115).
+FINAL_TUNING := PLACE_DENSITY=0.76 CHANNEL_BLOCKAGE=1 TIE_SHARING=1 TREE_MACRO_CLUSTERS=2 TREE_TUNING=1
 FINAL_MAKE := $(FINAL_TUNING) $(MAKE) BUILD=$(FINAL_BUILD) THREADS=$(FINAL_THREADS) ROUTE_THREADS=$(FINAL_THREADS) \
   -o $(FINAL_BUILD)/pdn/$(DESIGN).odb
 FINAL_STAGES := scan place cts route droute eco finish gds

@@ -23,6 +23,9 @@ dict for {layer adjustment} $layer_adjustments {
 # across SRAM 7, whose Metal1 to Metal4 blockage made the router detour the
 # nets between its halves (run 114).
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
+if {[info exists ::env(CHANNEL_BLOCKAGE)]} {
+  source flow/channel_blockage.tcl
+}
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
 # The scan stage holds the read registers in front of their SRAM pins until
