@@ -7,7 +7,7 @@ FINAL_BUILD ?= $(BUILD)/crossfade
 
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEW_INPUTS := flow/views.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc $(sort $(wildcard constraints/common/*.sdc))
+VIEW_INPUTS := flow/views.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc $(sort $(wildcard constraints/common/*.sdc) $(wildcard constraints/final/*.sdc))
 
 # LEF, Liberty and SDC are committed under views/, the rest is only built.
 small_views = $(VIEWS)/$(1)/$(DESIGN).lef \
@@ -26,7 +26,8 @@ views-final: $(call small_views,final) $(call large_views,final)
 signoff-base: views-base
 signoff-final: views-final
 
-# Rules for one revision: $(1) its name, $(2) its build folder
+# Rules for one revision: $(1) its name, $(2) its build folder, $(3) settings
+# for its views
 define revision_views
 $(VIEWS)/$(1)/inputs.md5: $(2)/final/$(DESIGN).odb FORCE
 	$$(call stamp,$(VIEW_INPUTS) $$<)
@@ -35,7 +36,7 @@ $(VIEWS)/$(1)/$(DESIGN).lef: $(VIEWS)/$(1)/inputs.md5
 	BUILD=$(2) VIEW=lef VIEW_REVISION=$(1) VIEW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/lef.log flow/views.tcl
 
 $(VIEWS)/$(1)/$(DESIGN)_%.sdc: $(VIEWS)/$(1)/inputs.md5
-	BUILD=$(2) VIEW=sdc VIEW_MODE=$$* VIEW_REVISION=$(1) VIEW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/sdc_$$*.log flow/views.tcl
+	BUILD=$(2) $(3) VIEW=sdc VIEW_MODE=$$* VIEW_REVISION=$(1) VIEW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/sdc_$$*.log flow/views.tcl
 
 # the functional SDC without drivers, for the timing models
 $(VIEWS)/$(1)/model_func.sdc: $(VIEWS)/$(1)/$(DESIGN)_func.sdc
@@ -68,8 +69,9 @@ committed-views-$(1): $(call small_views,$(1))
 	cp $$^ views/$(1)/
 endef
 
-$(eval $(call revision_views,base,$(BUILD)))
-$(eval $(call revision_views,final,$(FINAL_BUILD)))
+# The final revision's functional SDC adds its corrected reset crossing bound.
+$(eval $(call revision_views,base,$(BUILD),))
+$(eval $(call revision_views,final,$(FINAL_BUILD),VIEW_FUNC_EXTRA_SDC=constraints/final/reset_bound.sdc))
 
 # copies of the small views for committing
 committed-views: committed-views-base committed-views-final
