@@ -71,8 +71,8 @@ cell (``flow/tie_sharing.tcl``): 616 to 96 low ties and 918 to 263 high ties.
 Placement density
 -----------------
 
-The first flow of this run, at the base's density of 0.62, reached global
-routing at setup -4.24 ns before repair. The worst paths ran from the FIR
+The first flow of this run (114a), at the base's density of 0.62, reached
+global routing at setup -4.24 ns before repair. The worst paths ran from the FIR
 output through the mixer's multiple selection, whose cells stood on both
 sides of SRAM 7. The kit's SRAM blocks Metal1 to Metal4, so a net from below
 the SRAM to the channel above it must go round one end, and the router gave a
@@ -94,7 +94,7 @@ base 0.62  47.4%          -1.23         -137          (not kept)
 ========== ============== ============= ============= ==============
 
 At 0.76 the mixer stays in one piece and the repair buffers of placement fall,
-so the final revision places at that density. The tree stage also puts a 16x
+so the final revision places at that density (114b). The tree stage also puts a 16x
 buffer at the ``clk`` pin, whose unbuffered net to the first tree buffers was
 360 fF at global routing (0.58 ns of slew, 0.38 ns in the port's driver).
 
@@ -102,7 +102,7 @@ Figures
 -------
 
 =============================== ================= ================= =================
-Figure                          run 113           run 114, 0.62     run 114, 0.76
+Figure                          run 113           114a, 0.62        114b, 0.76
 =============================== ================= ================= =================
 placed utilization              51.8%             51.1%             49.7%
 early-leaf buffers              1,177             12                19
@@ -121,4 +121,9 @@ registers at the tree stage was 2.269 ns, against 2.045 ns in the base, where
 the same path met by 0.06 ns at that stage and by 0.169 ns at sign-off. The
 104 gcells over capacity lie in strip A's lower channel and east of it (x 150
 to 400 um, y 400 to 550 um), where the gain, target and step registers
-gather. Detailed routing of the 0.76 database continues as run 115.
+gather. Detailed routing of 114b stalled::
+
+    15003, 3050, 2880, 345, 276, 273, 264, 258, 258, 255, 251 violations
+
+and was stopped in its eleventh pass. Run 115 keeps the channel's middle free
+of logic.

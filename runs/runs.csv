@@ -21,3 +21,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 111,2026-12-21,eab7367,route (detailed),0.109,0.00,0.047,3,4,613552,51.8,layer RC fitted to run 110's extraction; trunk registers get leaf buffers; 7 threads; sign-off: +0.142 ns setup; +0.072 ns hold; 0 slow pins; one clock pin at 169.9 ps; one Metal4 short at SRAM 2
 112,2026-12-21,ce679ad,route (detailed),0.132,0.00,0.034,3,0,613714,51.8,ECO on run 111's routes: repair buffer of the marked net taken out; 4 registers with slow clock edges get leaf buffers; sign-off: +0.169 ns setup; +0.061 ns hold; clocks and electrical pass
 113,2026-12-21,1f885cf,route (detailed; stopped),-1.994,-17.09,-0.145,143,1521,683254,57.7,final revision (crossfades) from the base grid database; tree 0.6 ns deeper and 1177 early-leaf buffers; timing from global route; area and utilization after the clock tree; worst path the rst_n reset crossing; detailed routing stopped after 7 passes with 1521 violations
+114a,2026-12-21,d14a6ea,route (global),-0.494,-2.09,-0.012,30,,668761,56.5,final revision; ramp units on the mixer's stem select; shared tie cells; two gates a tree leaf and trimmed delay chains (12 early leaves); mixer split across SRAM 7 (setup -4.24 ns before repair); utilization at global route
+114b,2026-12-21,d6cda58,route (detailed; stopped),-0.239,-0.48,-0.083,104,251,645335,54.5,final revision at placement density 0.76 and a clk port buffer; 104 gcells over capacity in strip A's lower channel; detailed routing stalled near 250 markers and was stopped in its eleventh pass; worst path the rst_n reset crossing
