@@ -201,6 +201,53 @@ foreach {pin slew} $slow_clock_pins {
 }
 puts "registers given a leaf buffer: $clock_buffers"
 
+# clock nets over the fanout limit
+# The tree builder left one gated root driving 16 tree buffers in the final
+# revision (run 115's sign-off, against the kit's limit of 8). Such a buffer
+# gets a twin of its size on the same input, which takes the half of the loads
+# farther east, so no level is added to the tree.
+set twins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set original [$driver getInst]
+  set twin [odb::dbInst_create $block [$original getMaster] "eco_twin_$twins"]
+  set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$original findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "clock net [$net getName]: [llength $loads] loads, [llength $moved] moved to [$twin getName]"
+  incr twins
+}
+puts "clock buffers given a twin: $twins"
+
 
 # Only new and resized cells may move in legalization, so that as few routed
 # nets as possible are torn up (986 nets in the first trial, which left eight

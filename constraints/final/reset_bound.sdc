@@ -15,4 +15,5 @@ set reference_latency 0.0
 dict for {corner seconds} $clock_means {
   set reference_latency [expr {max($reference_latency, [sta::time_sta_ui $seconds])}]
 }
+# rst_n into the ring FIFO's reset synchronizer, 3 ns on chip from the port
 set_max_delay [expr {2.6 + $reset_chip_budget + $reference_latency}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
