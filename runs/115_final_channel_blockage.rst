@@ -40,12 +40,29 @@ Figure                          run 114b          run 115           base (run 11
 placed utilization              49.7%             49.9%             47.4%
 early-leaf buffers              19                146               21
 utilization after the tree      53.1%             53.6%             50.4%
-clk spread at the tree, slow    (not measured)    0.340 ns          0.371 ns
+clk spread at the tree, slow    (not measured)    0.340 ns          (not kept)
 tree stage setup, slow          -0.150 ns         -0.095 ns         +0.062 ns
 gcells over, global route       104               4                 3
 global route setup, slow        -0.239 ns         -0.367 ns         -0.098 ns
 utilization at global route     54.48%            54.88%            (not measured)
-detailed routing                stopped at 251    0 markers, 7 passes  2 markers, 16 passes
+markers after detailed routing  251 (stopped)     0 (7 passes)      2 (16 passes)
+routed utilization              (not routed)      54.96%            51.81%
 =============================== ================= ================= =================
 
-Detailed routing went 14,545, 3,031, 2,808, 174, 23, 4 and 0 violations.
+Setup at the tree stage and at global routing is judged here against the base's
+tighter reset bound, and the worst path was that crossing in both. Detailed
+routing went 14,545, 3,031, 2,808, 174, 23, 4 and 0 violations, one antenna round
+took eight nets to none, and the ECO ended with no marker and no antenna net. The
+flow's own report on the final database, with its scaled extraction, read +0.014 ns
+of setup (the reset crossing against the base's bound) and -0.014 ns of hold at the
+fast corner.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on this layout passed every check but two: ``electrical``
+(one clock buffer driving 16 tree buffers, against the kit's fanout limit of 8) and
+``exceptions`` (the reset bound's reason comment was not right above the command).
+Run 116 takes both up. Among the checks that passed were ``slack``, ``rtl``,
+``equiv``, ``crossings``, ``frozen``, ``routing``, ``antenna``, ``ir`` and ``lvs``.
+The run's DRC had not finished when run 116 replaced this layout.

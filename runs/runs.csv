@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 113,2026-12-21,1f885cf,route (detailed; stopped),-1.994,-17.09,-0.145,143,1521,683254,57.7,final revision (crossfades) from the base grid database; tree 0.6 ns deeper and 1177 early-leaf buffers; timing from global route; area and utilization after the clock tree; worst path the rst_n reset crossing; detailed routing stopped after 7 passes with 1521 violations
 114a,2026-12-21,d14a6ea,route (global),-0.494,-2.09,-0.012,30,,668761,56.5,final revision; ramp units on the mixer's stem select; shared tie cells; two gates a tree leaf and trimmed delay chains (12 early leaves); mixer split across SRAM 7 (setup -4.24 ns before repair); utilization at global route
 114b,2026-12-21,d6cda58,route (detailed; stopped),-0.239,-0.48,-0.083,104,251,645335,54.5,final revision at placement density 0.76 and a clk port buffer; 104 gcells over capacity in strip A's lower channel; detailed routing stalled near 250 markers and was stopped in its eleventh pass; worst path the rst_n reset crossing
+115,2026-12-21,666f731,route (detailed),0.014,0.00,-0.014,4,0,651003,55.0,final revision with a soft blockage in strip A's lower channel; 0 markers after 7 passes; flow figures against the base's reset bound; sign-off: all but electrical (one clock buffer with 16 loads) and exceptions (comment placement)
+116,2026-12-21,9853387,route (detailed; ECO),0.014,0.00,-0.014,4,0,651016,55.0,routed ECO gives the 16-load clock buffer a twin; sign-off setup +0.296 ns (mixer); hold +0.008 ns (SRAM 4 write enable); reset crossing +2.28 ns against the final's bound

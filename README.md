@@ -14,9 +14,11 @@ coefficients. The block is flat, one level `hapuku_dsp`, with modes `func` and
 **Status.** The base revision is signed off: the whole `signoff run` on run 112's
 layout (commit a229157, recorded in `runs/signoff.csv`) ends SIGNOFF PASS, and the
 project's own checks pass on the same database. The final revision (crossfades) is
-**not signed off**: its flow runs from the base's grid database, but its first
-full-flow run (113) misses setup, area and the clock-tree budget, see below. The
-base RTL is frozen at commit 7277a1a.
+routed inside the base's outline (run 116, commit 9853387): the frozen check and
+the project's own checks pass on it, and every check that its whole `signoff run`
+had reached at this commit passed, but that run had not finished (DRC, LVS, IR
+drop, goals, faults and record were still to come), so the final revision is
+**not yet signed off**. The base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions: die 1609.92 x 1016.82 um (1,636,999 um2,
 1.583:1) and core 1589.76 x 994.14 um (1,580,444 um2, 1.599:1), with the long side
@@ -30,22 +32,22 @@ run's layout. The final revision's column holds only what has been measured.
 
 | Target (specification) | Base | Final |
 |---|---|---|
-| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy, among them the ramp runs (sign-off bench in CI, commit 9046a04) |
-| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles, spread 0 (sign-off bench in CI, commit 9046a04) |
-| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (sign-off bench in CI, commit 9046a04) |
-| about 31,500 cells plus eight SRAMs (final: about 8% more logic) | 31,695 synthesized cells, 445,291 um2 (run 112) | 33,139 cells, 479,908 um2, +7.8% of area (run 113) |
-| coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | not run |
-| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | not run |
-| setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.169 ns (reset crossing), +0.393 ns register to register (run 112, a229157) | -1.99 ns at global route (run 113, estimate) |
-| hold at every corner, 50 ps uncertainty | +0.061 ns (run 112, a229157) | -0.145 ns at global route (run 113, estimate) |
-| transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 0 pins over, worst 0.702 ns (run 112, a229157) | not routed |
-| clock pins at most 150 ps at typical, port registers near the mean arrival | worst 76.2 ps, port skew 0.258 ns (run 112, a229157) | not routed |
-| outline 1.6:1, routed utilization 51% (final: near 55%, at most 56%) | 51.8%, 613,714 um2 of cells (run 112) | 57.7% already after the clock tree (run 113) |
-| routing clean, antennas | 0 violations, opens or shorts, 0 antenna nets, 1,927,144 um of wire (run 112, a229157) | not routed |
-| static IR drop within 3% per rail, fed at the chip's TopMetal2 crossings | worst rail 0.081% (0.975 mV) with 105 feed points per net (run 112, a229157) | not run |
-| power in the bench workload (no target) | 32.8 mW (run 112, a229157) | not run |
-| DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean; density rules not run and SRAM insides not checked (notes of the tool) (run 112, a229157) | not run |
-| die, pins and SRAM placement identical in both revisions | frozen check (`make check-frozen`) | the final's start database takes them from the base's grid database |
+| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy, among them the ramp runs (sign-off bench, run 116, 9853387) |
+| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles, spread 0 (sign-off bench, run 116, 9853387) |
+| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (sign-off bench, run 116, 9853387) |
+| about 31,500 cells plus eight SRAMs (final: about 8% more logic) | 31,695 synthesized cells, 445,291 um2 (run 112) | 33,131 cells, 479,545 um2, +7.7% of area (run 116) |
+| coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | passes (sign-off, run 116, 9853387) |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | passes; survivors 31, 94 and 96 in run 115's draw (sign-off, runs 115 and 116) |
+| setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.169 ns (reset crossing), +0.393 ns register to register (run 112, a229157) | +0.296 ns (mixer), reset crossing +2.28 ns against the final's corrected bound (sign-off, run 116, 9853387) |
+| hold at every corner, 50 ps uncertainty | +0.061 ns (run 112, a229157) | +0.008 ns (SRAM 4 write enable, fast corner; sign-off, run 116, 9853387) |
+| transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 0 pins over, worst 0.702 ns (run 112, a229157) | 0 pins over (sign-off electrical, run 116, 9853387) |
+| clock pins at most 150 ps at typical, port registers near the mean arrival | worst 76.2 ps, port skew 0.258 ns (run 112, a229157) | passes (sign-off clocks, run 116, 9853387) |
+| outline 1.6:1, routed utilization 51% (final: near 55%, at most 56%) | 51.8%, 613,714 um2 of cells (run 112) | 54.96% (`scripts/utilization.tcl`, run 116) |
+| routing clean, antennas | 0 violations, opens or shorts, 0 antenna nets, 1,927,144 um of wire (run 112, a229157) | routing and antennas pass (sign-off, run 115; run 116 still running) |
+| static IR drop within 3% per rail, fed at the chip's TopMetal2 crossings | worst rail 0.081% (0.975 mV) with 105 feed points per net (run 112, a229157) | passes (sign-off, run 115) |
+| power in the bench workload (no target) | 32.8 mW (run 112, a229157) | still running (run 116) |
+| DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean; density rules not run and SRAM insides not checked (notes of the tool) (run 112, a229157) | LVS clean (sign-off, run 115); DRC still running |
+| die, pins and SRAM placement identical in both revisions | frozen check (`make check-frozen`) | frozen check passes: die, 72 pins and 8 SRAMs identical (run 116); sign-off's frozen check passes |
 
 ## What is closed and what is open
 
@@ -69,19 +71,21 @@ an SRAM, so the tree stage gives trunk registers their own leaf buffers and the 
 buffers every register with a slow clock edge on the extracted routes (run 112).
 
 Open:
-- The final revision is not signed off, and its known misses stand in
-  `signoff/pending` under `hapuku_dsp_final`. Its first full-flow run (113, same scripts
-  as the base, 7 threads) showed three causes to work on. The clock tree comes out
-  about 0.6 ns deeper than the base's (81 clock gates instead of 49, the latest
-  register at 2.98 ns and SRAM 2's clock at 3.13 ns), and the early-leaf step then
-  added 1,177 leaf buffers. The cell area reached 57.7% of the free core after the
-  tree, over the 56% allowed. The worst setup path is the reset crossing from
-  `rst_n` to the ring FIFO's reset synchronizer: its bound counts from the port's
-  arrival, which includes the reference register's clock arrival, so a deeper tree
-  eats into it (the SDC's comment asks for 3 ns on chip; the base keeps 0.17 ns
-  over its tighter effective bound). 143 gcells were over capacity at global route,
-  and detailed routing was stopped after seven passes at 1,521 violations, mostly
-  Metal4 and Metal5 shorts around the SRAMs.
+- The final revision is not yet signed off. Its whole sign-off run on run 116 was
+  still going at this commit. Runs 114 to 116 brought it inside the limits
+  ("Run 114", "Run 115" and "Run 116" in `runs/`): the ramp units now use the
+  mixer's stem select, which the `rtl` check could not pair as a merged copy; the
+  final revision's flow sets a placement density of 0.76, a soft blockage in strip
+  A's lower channel, shared tie cells, at most two clock gates on a leaf of the top
+  tree, a clock port buffer and trimmed delay chains (`flow/final.mk`, none of which
+  the base sees); and the routed ECO gives a clock buffer over the fanout limit a
+  twin. The base's place, cts and eco stages, rebuilt with the changed scripts, gave
+  byte-identical databases.
+- The final revision's functional constraints add `constraints/final/reset_bound.sdc`,
+  which counts the reference register's clock latency into the `rst_n` reset
+  crossing's bound, so that 3 ns are left on chip as the constraint states. The base
+  keeps the tighter bound that it was signed off with (+0.169 ns), and the flow of
+  both revisions still works to that tighter bound.
 - The sign-off DRC did not run the density rules (its own note), and the layout has
   filler cells but no metal or active fill; fill is left to the chip
   (`doc/integration.rst`).
@@ -118,7 +122,7 @@ HOME it took 14 minutes 18 seconds (commit 9046a04). Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | the front end, one database per stage in `build/` |
 | `make cts`, `route`, `droute`, `eco`, `finish`, `gds` | clock trees and repair, global routing with repair and antennas, detailed routing with antenna rounds and fill, the routed ECO, final database, GDS |
 | `make views` | per revision: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and a standalone SDC per mode; `make committed-views` copies the small ones to `views/`, `make pin-order` writes `doc/pin_order.csv` |
-| `make final` | the final revision: patched copy, synthesis, start from the base's grid database, then scan to GDS in `build/crossfade` |
+| `make final` | the final revision: patched copy, synthesis, start from the base's grid database, then scan to GDS in `build/crossfade` with its own placement and tree settings (`flow/final.mk`) |
 | `make check-frozen` (in `flow/checks.mk`) | die, pins and SRAMs of both revisions' routed databases compared |
 | `make checks` | the project's own checks (floorplan and scan targets, four-state reset check, scan shift, utilization, clock skew) |
 | `make -j2 signoff` | both revisions from a clean checkout to GDS side by side, then the own checks and `signoff run` on each (`signoff-base`, and `signoff-final` with the frozen check) |
