@@ -13,8 +13,7 @@ What the chip gets
 ------------------
 
 ``make views`` builds the hand-off views of both revisions from their routed databases.
-The LEF, Liberty and SDC files are committed under ``views/base``, and will be under
-``views/final`` once the final revision is routed. The sign-off checks that they equal
+The LEF, Liberty and SDC files are committed under ``views/base`` and ``views/final``. The sign-off checks that they equal
 the ones just built. The GDS, netlists and SPEF are only built, into ``views/base`` and
 ``views/final`` of the build folder.
 
@@ -245,14 +244,16 @@ function                             as in the interface document adds ``XFADE_T
                                                                   refuses with reason 4
 ``INFO``                             0x01                         0x11
 latency                              22 cycles                    22 cycles
-outline, pins, SRAMs, supply straps  as above                     taken from the base's grid database, the
-                                                                  frozen check follows once it is routed
-utilization                          51.8% (run 112)              57.7% after the clock tree (run 113), not
-                                                                  routed
-sign-off                             run 112, SIGNOFF PASS        not signed off, the whole sign-off not run
+outline, pins, SRAMs, supply straps  as above                     taken from the base's grid database, and
+                                                                  the frozen check passes on the routed
+                                                                  databases (run 116)
+utilization                          51.8% (run 112)              54.96% (run 116)
+reset crossing bound                 2.6 + 3 ns from the port's   the same plus the mean clk arrival, so 3 ns
+                                     arrival, about 0.8 ns on     on chip (``constraints/final``)
+                                     chip
+sign-off                             run 112, SIGNOFF PASS        run 116, not yet signed off (see below)
                                      (commit a229157)
-views                                ``views/base``               ``views/final``, once the final revision is
-                                                                  routed
+views                                ``views/base``               ``views/final``
 ==================================== ============================ ==============================================
 
 The crossfade registers and the ramp law are given in "Crossfades". The registers of the
@@ -274,9 +275,9 @@ and +0.393 ns register to register, and hold has +0.061 ns. These items remain o
   SPEF and ``hapuku_dsp_func.sdc`` was not run on run 112's views. The chip should time
   the block with its own extraction, or take this difference into account.
 * Density and fill are not checked, as said above.
-* The final revision is not signed off. Its first full flow, run 113, reached 57.7%
-  utilization after the clock tree, over the 56% allowed, and read -1.994 ns of setup
-  slack at the slow corner at global routing, from global-route parasitics rather than
-  extraction. It has not been routed to sign-off, so its views, the frozen check on its
-  routed database and its figures are still to come. The causes are given in "Run 113:
-  first full flow of the final revision".
+* The final revision is routed inside the base's outline (run 116), and every check of
+  its whole sign-off run that had finished at the time of writing passed, with +0.296 ns
+  of setup and +0.008 ns of hold. It is not signed off until that run ends with SIGNOFF
+  PASS. Its functional SDC bounds the ``rst_n`` reset crossing 2.2 ns more loosely than
+  the base's, because it counts the reference register's clock latency, which the
+  base's bound takes out of the 3 ns that it means for the chip.

@@ -1,5 +1,5 @@
 Run 114: the final revision's tree, tie cells and placement
-==========================================================
+===========================================================
 
 Run 113 left four misses in the final revision: the ``rtl`` check, a tree
 about 0.6 ns deeper than the base's with 1,177 early-leaf buffers, 57.7% of
@@ -48,7 +48,7 @@ stock (run 113)                             3.108      693         86
 ``-macro_clustering_max_diameter 20``       2.743      732         73
 ``-macro_clustering_size 2``                2.723      110         92
 same, and chains trimmed                    2.660      69          70
-``-macro_clustering_size 1``                stopped with ORD-2008
+``-macro_clustering_size 1``                (ORD-2008) (stopped)   (stopped)
 base placement, stock                       2.393      18          61
 =========================================== ========== =========== ============
 

@@ -1,5 +1,5 @@
 Run 115: the final revision with strip A's lower channel kept clear
-=================================================================
+===================================================================
 
 Run 114b placed the final revision at a density of 0.76, and global routing then
 found 104 gcells over capacity in strip A's lower channel and at its mouth. That

@@ -1,5 +1,5 @@
 Run 116: routed ECO for a clock buffer over the fanout limit
-===========================================================
+============================================================
 
 The whole sign-off run on run 115's layout passed every check that it reached
 except two::
