@@ -229,6 +229,12 @@ active ``SHIFT`` of an EQ section not reset     ``active_reset_check`` fails in
                                                 a survivor for the same reason.
 =============================================== ==========================================
 
+The final revision's sign-off draws its mutants from the patched RTL, and the same
+three survive there (numbers 31, 94 and 96 of its draw in run 115), with 29
+of 30 and 18 of 20 caught. Its sign-off configuration does not run the probe build as
+an extra bench, and the probe build has not been tried by hand on the final
+revision's RTL.
+
 No output shows the last two. With the first of them the result register follows
 the core's answer register. It takes each answer two cycles before the read-pointer
 step would load the same value, and it leaves its reset value at once, which the

@@ -37,7 +37,7 @@ run's layout. The final revision's column holds only what has been measured.
 | one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (sign-off bench, run 116, 9853387) |
 | about 31,500 cells plus eight SRAMs (final: about 8% more logic) | 31,695 synthesized cells, 445,291 um2 (run 112) | 33,131 cells, 479,545 um2, +7.7% of area (run 116) |
 | coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | passes (sign-off, run 116, 9853387) |
-| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | passes; survivors 31, 94 and 96 in run 115's draw (sign-off, runs 115 and 116) |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | 29 of 30, 18 of 20; the survivors are the base's three, without the probe bench (sign-off, run 115) |
 | setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.169 ns (reset crossing), +0.393 ns register to register (run 112, a229157) | +0.296 ns (mixer), reset crossing +2.28 ns against the final's corrected bound (sign-off, run 116, 9853387) |
 | hold at every corner, 50 ps uncertainty | +0.061 ns (run 112, a229157) | +0.008 ns (SRAM 4 write enable, fast corner; sign-off, run 116, 9853387) |
 | transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 0 pins over, worst 0.702 ns (run 112, a229157) | 0 pins over (sign-off electrical, run 116, 9853387) |
