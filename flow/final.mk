@@ -71,6 +71,11 @@ $(FINAL_BUILD)/pdn/$(DESIGN).odb: $(FINAL_BUILD)/pdn/inputs.md5
 $(addprefix final-,$(FINAL_STAGES)): final-%: final-start
 	$(FINAL_MAKE) $*
 
+# The views and the frozen check read the final database and layout, which the
+# stage make above builds. Both hang on its last stage only, so that a parallel
+# make never runs two stage makes in the same folder.
+$(FINAL_BUILD)/final/$(DESIGN).odb $(FINAL_BUILD)/final/$(DESIGN).gds: final-gds ;
+
 # sign-off of the final revision
 signoff-final: final-gds $(BUILD)/final/$(DESIGN).gds
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) $(FINAL_CHECKS) $(check) &&) true
