@@ -229,11 +229,15 @@ active ``SHIFT`` of an EQ section not reset     ``active_reset_check`` fails in
                                                 a survivor for the same reason.
 =============================================== ==========================================
 
-The final revision's sign-off draws its mutants from the patched RTL, and the same
-three survive there (numbers 31, 94 and 96 of its draw in run 115), with 29
-of 30 and 18 of 20 caught. Its sign-off configuration does not run the probe build as
-an extra bench, and the probe build has not been tried by hand on the final
-revision's RTL.
+The final revision's sign-off draws its mutants from the patched RTL. With the port
+bench alone the same three survive there (numbers 31, 94 and 96 of its draw in run
+115), with 29 of 30 and 18 of 20 caught. Its sign-off configuration now runs the
+probe build on the patched bench as an extra bench, as the base's does, and
+``signoff run --only coverage,mutants`` on the patched copy then caught 29 of 30
+and 19 of 20: number 94, the table stream read in muted frames, falls to the SRAM
+probe, and numbers 31 (active ``SHIFT`` not reset) and 96 (result status copied in
+every cycle) survive for the reason given above. The three mutants have not been
+applied by hand to the patched RTL.
 
 No output shows the last two. With the first of them the result register follows
 the core's answer register. It takes each answer two cycles before the read-pointer
