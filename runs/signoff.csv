@@ -17,3 +17,22 @@ hapuku_dsp,setup_slack_ns,0.168933
 hapuku_dsp,synth_cells,31687
 hapuku_dsp,timed_endpoints,22547
 hapuku_dsp,wire_length_um,1.92714e+06
+hapuku_dsp_final,bench_cycles_per_frame,12
+hapuku_dsp_final,bench_eq_sections,1
+hapuku_dsp_final,bench_latency_cycles,22
+hapuku_dsp_final,cell_area_um2,651016
+hapuku_dsp_final,core_area_um2,1.58044e+06
+hapuku_dsp_final,die_area_um2,1.637e+06
+hapuku_dsp_final,excepted_endpoints,803
+hapuku_dsp_final,exceptions,18
+hapuku_dsp_final,free_core_utilization_pct,54.9596
+hapuku_dsp_final,hold_slack_ns,0.008387
+hapuku_dsp_final,latency_over_bound_cycles,-1
+hapuku_dsp_final,latency_spread_cycles,0
+hapuku_dsp_final,max_delays_ns,85.4355
+hapuku_dsp_final,period_ns,7.3814
+hapuku_dsp_final,power_mw,35.4834
+hapuku_dsp_final,setup_slack_ns,0.296011
+hapuku_dsp_final,synth_cells,33123
+hapuku_dsp_final,timed_endpoints,25617
+hapuku_dsp_final,wire_length_um,2.07429e+06
