@@ -56,8 +56,8 @@ routed utilization               54.96%                54.96%
 
 The whole run was cut off while its DRC decks were running, when the machine it
 ran on was shut down; DRC had not given a verdict, so this run signed nothing
-off. Before that it had written its figures to ``runs/signoff.csv``
-(``--record``), since the record step writes them as it goes. Those rows
+off. By then it had already written its figures to ``runs/signoff.csv``
+(``--record``); the checkout held them uncommitted afterwards. Those rows
 (``hapuku_dsp_final``) are committed unchanged as the reference that the next
 whole runs of the final revision are held to (``record``: within 2%, a slack
 within 2% of the period). The rebuild from an empty build folder (run 117) is
