@@ -246,13 +246,14 @@ function                             as in the interface document adds ``XFADE_T
 latency                              22 cycles                    22 cycles
 outline, pins, SRAMs, supply straps  as above                     taken from the base's grid database, and
                                                                   the frozen check passes on the routed
-                                                                  databases (run 116)
-utilization                          51.8% (run 112)              54.96% (run 116)
+                                                                  databases (run 117)
+utilization                          51.8% (run 112)              54.96% (run 117)
 reset crossing bound                 2.6 + 3 ns from the port's   the same plus the mean clk arrival, so 3 ns
                                      arrival, about 0.8 ns on     on chip (``constraints/final``)
                                      chip
-sign-off                             run 112, SIGNOFF PASS        run 116, not yet signed off (see below)
-                                     (commit a229157)
+sign-off                             run 112, SIGNOFF PASS        run 117, SIGNOFF PASS (commit 2a91c32)
+                                     (commit a229157); run 117
+                                     rebuilt it exactly
 views                                ``views/base``               ``views/final``
 ==================================== ============================ ==============================================
 
@@ -275,9 +276,9 @@ and +0.393 ns register to register, and hold has +0.061 ns. These items remain o
   SPEF and ``hapuku_dsp_func.sdc`` was not run on run 112's views. The chip should time
   the block with its own extraction, or take this difference into account.
 * Density and fill are not checked, as said above.
-* The final revision is routed inside the base's outline (run 116), and every check of
-  its whole sign-off run that had finished at the time of writing passed, with +0.296 ns
-  of setup and +0.008 ns of hold. It is not signed off until that run ends with SIGNOFF
-  PASS. Its functional SDC bounds the ``rst_n`` reset crossing 2.2 ns more loosely than
-  the base's, because it counts the reference register's clock latency, which the
+* The final revision is signed off inside the base's outline (run 117, SIGNOFF PASS),
+  with +0.296 ns of setup and +0.008 ns of hold; the hold margin on SRAM 4's write
+  enable at the fast corner is thin, so the chip's own timing of the block should
+  look at it first. Its functional SDC bounds the ``rst_n`` reset crossing 2.2 ns
+  more loosely than the base's, because it counts the reference register's clock latency, which the
   base's bound takes out of the 3 ns that it means for the chip.

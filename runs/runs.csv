@@ -17,7 +17,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 107,2026-12-20,d3f4e9d,route (global),0.131,0.00,-0.026,1,,,,run 106's database; slew margin 20%; hold repair with a setup guard; up to three antenna rounds
 108,2026-12-20,3e00bd9,route (detailed),-0.008,-0.01,0.049,,0,605375,51.1,run 107's database; clean after 8 router passes; two antenna rounds; routed ECO with unchanged cells locked; nominal extraction (sign-off: -0.100 ns)
 109,2026-12-21,d44a92e+changes,route (detailed),0.030,0.00,0.023,0,0,608232,51.3,placement of run 009; tree and global route on capacitance scaled 1.12 (slow) and 0.88 (fast); ECO on global-route estimates; sign-off: setup and hold met; 180 slow pins over 0.75 ns
-110,2026-12-21,0981159,route (detailed),-0.083,-0.11,0.028,5,0,606964,51.2,rows 2.6 um off the SRAMs' top and bottom edges; ECO sizes up drivers of slow nets; scaled extraction (sign-off: +0.055 ns setup, +0.055 ns hold)
+110,2026-12-21,0981159,route (detailed),-0.083,-0.11,0.028,5,0,606964,51.2,rows 2.6 um off the SRAMs' top and bottom edges; ECO sizes up drivers of slow nets; scaled extraction (sign-off: +0.055 ns setup; +0.055 ns hold)
 111,2026-12-21,eab7367,route (detailed),0.109,0.00,0.047,3,4,613552,51.8,layer RC fitted to run 110's extraction; trunk registers get leaf buffers; 7 threads; sign-off: +0.142 ns setup; +0.072 ns hold; 0 slow pins; one clock pin at 169.9 ps; one Metal4 short at SRAM 2
 112,2026-12-21,ce679ad,route (detailed),0.132,0.00,0.034,3,0,613714,51.8,ECO on run 111's routes: repair buffer of the marked net taken out; 4 registers with slow clock edges get leaf buffers; sign-off: +0.169 ns setup; +0.061 ns hold; clocks and electrical pass
 113,2026-12-21,1f885cf,route (detailed; stopped),-1.994,-17.09,-0.145,143,1521,683254,57.7,final revision (crossfades) from the base grid database; tree 0.6 ns deeper and 1177 early-leaf buffers; timing from global route; area and utilization after the clock tree; worst path the rst_n reset crossing; detailed routing stopped after 7 passes with 1521 violations
@@ -25,3 +25,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 114b,2026-12-21,d6cda58,route (detailed; stopped),-0.239,-0.48,-0.083,104,251,645335,54.5,final revision at placement density 0.76 and a clk port buffer; 104 gcells over capacity in strip A's lower channel; detailed routing stalled near 250 markers and was stopped in its eleventh pass; worst path the rst_n reset crossing
 115,2026-12-21,666f731,route (detailed),0.014,0.00,-0.014,4,0,651003,55.0,final revision with a soft blockage in strip A's lower channel; 0 markers after 7 passes; flow figures against the base's reset bound; sign-off: all but electrical (one clock buffer with 16 loads) and exceptions (comment placement)
 116,2026-12-21,9853387,route (detailed; ECO),0.014,0.00,-0.014,4,0,651016,55.0,routed ECO gives the 16-load clock buffer a twin; sign-off setup +0.296 ns (mixer); hold +0.008 ns (SRAM 4 write enable); reset crossing +2.28 ns against the final's bound
+117a,2026-12-21,2a91c32,sign-off (make signoff),0.169,0.00,0.061,,0,613714,51.8,base revision rebuilt by make -j2 signoff from an empty build folder on a new machine; place and cts and final databases byte-identical to run 112's; own checks pass; SIGNOFF PASS
+117b,2026-12-21,2a91c32,sign-off (make signoff),0.296,0.00,0.008,,0,651016,55.0,final revision rebuilt in the same make beside the base; figures equal run 116's; own checks and frozen check pass; mutants 19 of 20 in control logic with the probe bench; SIGNOFF PASS

@@ -11,14 +11,14 @@ coefficients. The block is flat, one level `hapuku_dsp`, with modes `func` and
 
 ![Routed layout](runs/layout_small.png)
 
-**Status.** The base revision is signed off: the whole `signoff run` on run 112's
-layout (commit a229157, recorded in `runs/signoff.csv`) ends SIGNOFF PASS, and the
-project's own checks pass on the same database. The final revision (crossfades) is
-routed inside the base's outline (run 116, commit 9853387): the frozen check and
-the project's own checks pass on it, and every check that its whole `signoff run`
-had reached at this commit passed, but that run had not finished (DRC, LVS, IR
-drop, goals, faults and record were still to come), so the final revision is
-**not yet signed off**. The base RTL is frozen at commit 7277a1a.
+**Status.** Both revisions are signed off. `make -j2 signoff`, run from a fresh
+clone with an empty build folder (run 117, flow inputs and configuration of commit
+2a91c32), rebuilt both layouts and ended **SIGNOFF PASS** for the base revision and
+**SIGNOFF PASS** for the final revision (crossfades), with every project check and
+the frozen check passing on both. The base's layout is byte-identical to run 112's
+(commit a229157) and the final's gives the figures of run 116 (commit 9853387);
+`runs/signoff.csv` holds both revisions' figures. The release runs are described
+under "Release 1.0" below. The base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions: die 1609.92 x 1016.82 um (1,636,999 um2,
 1.583:1) and core 1589.76 x 994.14 um (1,580,444 um2, 1.599:1), with the long side
@@ -28,26 +28,26 @@ west to east.
 
 Each figure names the run and the commit it comes from. Run numbers refer to
 `runs/runs.csv` and its records; "sign-off" is the whole `signoff run` on that
-run's layout. The final revision's column holds only what has been measured.
+run's layout. Run 117 is `make -j2 signoff` from an empty build folder, which rebuilt runs 112 and 116 exactly.
 
 | Target (specification) | Base | Final |
 |---|---|---|
-| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy, among them the ramp runs (sign-off bench, run 116, 9853387) |
-| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles, spread 0 (sign-off bench, run 116, 9853387) |
-| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (sign-off bench, run 116, 9853387) |
+| function: bench passes, bit-exact against the reference model | 9 of 9 runs, plus the probe bench (sign-off bench, run 112, a229157) | 11 of 11 runs on the patched copy, among them the ramp runs, plus the probe bench (sign-off, run 117, 2a91c32) |
+| latency at most 19 + 4N cycles, the same every frame | 22 cycles for N = 1 (bound 23), spread 0 (run 112, a229157) | 22 cycles for N = 1 (bound 23), spread 0 (sign-off, run 117, 2a91c32) |
+| one bit per bus every 12-cycle frame | 12 cycles per frame (run 112, a229157) | 12 cycles per frame (sign-off, run 117, 2a91c32) |
 | about 31,500 cells plus eight SRAMs (final: about 8% more logic) | 31,695 synthesized cells, 445,291 um2 (run 112) | 33,131 cells, 479,545 um2, +7.7% of area (run 116) |
-| coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | passes (sign-off, run 116, 9853387) |
-| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | 29 of 30, 18 of 20; the survivors are the base's three, without the probe bench (sign-off, run 115) |
-| setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.169 ns (reset crossing), +0.393 ns register to register (run 112, a229157) | +0.296 ns (mixer), reset crossing +2.28 ns against the final's corrected bound (sign-off, run 116, 9853387) |
-| hold at every corner, 50 ps uncertainty | +0.061 ns (run 112, a229157) | +0.008 ns (SRAM 4 write enable, fast corner; sign-off, run 116, 9853387) |
-| transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 0 pins over, worst 0.702 ns (run 112, a229157) | 0 pins over (sign-off electrical, run 116, 9853387) |
-| clock pins at most 150 ps at typical, port registers near the mean arrival | worst 76.2 ps, port skew 0.258 ns (run 112, a229157) | passes (sign-off clocks, run 116, 9853387) |
-| outline 1.6:1, routed utilization 51% (final: near 55%, at most 56%) | 51.8%, 613,714 um2 of cells (run 112) | 54.96% (`scripts/utilization.tcl`, run 116) |
-| routing clean, antennas | 0 violations, opens or shorts, 0 antenna nets, 1,927,144 um of wire (run 112, a229157) | routing and antennas pass (sign-off, run 115; run 116 still running) |
-| static IR drop within 3% per rail, fed at the chip's TopMetal2 crossings | worst rail 0.081% (0.975 mV) with 105 feed points per net (run 112, a229157) | passes (sign-off, run 115) |
-| power in the bench workload (no target) | 32.8 mW (run 112, a229157) | still running (run 116) |
-| DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean; density rules not run and SRAM insides not checked (notes of the tool) (run 112, a229157) | LVS clean (sign-off, run 115); DRC still running |
-| die, pins and SRAM placement identical in both revisions | frozen check (`make check-frozen`) | frozen check passes: die, 72 pins and 8 SRAMs identical (run 116); sign-off's frozen check passes |
+| coverage 90% of lines and branches | 99.4% of lines, 98.9% of branches (run 112, a229157) | 99.5% of lines, 99.0% of branches (sign-off, run 117, 2a91c32) |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 with the probe bench (run 112, a229157) | 29 of 30, 19 of 20 with the probe bench (sign-off, run 117, 2a91c32) |
+| setup at 7.3814 ns, slow corner, 5% OCV, 0.2 ns uncertainty | +0.169 ns (reset crossing), +0.393 ns register to register (run 112, a229157) | +0.296 ns (mixer), reset crossing +2.28 ns against the final's corrected bound (sign-off, run 117, 2a91c32) |
+| hold at every corner, 50 ps uncertainty | +0.061 ns (run 112, a229157) | +0.008 ns (SRAM 4 write enable, fast corner; sign-off, run 117, 2a91c32) |
+| transition at most 0.75 ns (our SDC), Liberty's limits, fanout 8 | 0 pins over, worst 0.702 ns (run 112, a229157) | 0 pins over, worst 0.681 ns (sign-off, run 117, 2a91c32) |
+| clock pins at most 150 ps at typical, port registers near the mean arrival | worst 76.2 ps, port skew 0.258 ns (run 112, a229157) | worst 82.2 ps, port skew 0.408 ns (sign-off, run 117, 2a91c32) |
+| outline 1.6:1, routed utilization 51% (final: near 55%, at most 56%) | 51.8%, 613,714 um2 of cells (run 112) | 54.96%, 651,016 um2 of cells (`scripts/utilization.tcl` and sign-off goal, run 117, 2a91c32) |
+| routing clean, antennas | 0 violations, opens or shorts, 0 antenna nets, 1,927,144 um of wire (run 112, a229157) | 0 violations, opens or shorts, 0 antenna nets, 2,074,287 um of wire (sign-off, run 117, 2a91c32) |
+| static IR drop within 3% per rail, fed at the chip's TopMetal2 crossings | worst rail 0.081% (0.975 mV) with 105 feed points per net (run 112, a229157) | worst rail 0.103% (1.23 mV), the base's feed points (sign-off, run 117, 2a91c32) |
+| power in the bench workload (no target) | 32.8 mW (run 112, a229157) | 35.5 mW (sign-off, run 117, 2a91c32) |
+| DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean; density rules not run and SRAM insides not checked (notes of the tool) (run 112, a229157) | DRC 0 markers over 862 rules, LVS clean; the same notes (sign-off, run 117, 2a91c32) |
+| die, pins and SRAM placement identical in both revisions | frozen check (`make check-frozen`) | frozen check passes: die, 72 pins and 8 SRAMs identical; sign-off's frozen check passes (run 117, 2a91c32) |
 
 ## What is closed and what is open
 
@@ -70,17 +70,19 @@ registers left on trunk nets and from a leaf net that the router detoured around
 an SRAM, so the tree stage gives trunk registers their own leaf buffers and the ECO
 buffers every register with a slow clock edge on the extracted routes (run 112).
 
+Closed for the final revision (run 117): the crossfade drop as a patch in `eco/`,
+applied to a copy by make; its own flow entry from the base's grid database
+(`make final`), with five settings of its own (`flow/final.mk`: a placement
+density of 0.76, a soft blockage in strip A's lower channel, shared tie cells, at
+most two clock gates on a leaf of the top tree, a clock port buffer and trimmed
+delay chains) and the routed ECO's twin for a clock buffer over the fanout limit
+(runs 114 to 116); its sign-off configuration with the frozen outline, ports, pins
+and pin order, its goals, the ramp runs and the probe bench; its views under
+`views/final`; SIGNOFF PASS with every own check and the frozen check passing.
+`make -j2 signoff` from an empty build folder rebuilt both revisions exactly in 1
+hour 45 minutes on this machine ("Run 117" in `runs/`).
+
 Open:
-- The final revision is not yet signed off. Its whole sign-off run on run 116 was
-  still going at this commit. Runs 114 to 116 brought it inside the limits
-  ("Run 114", "Run 115" and "Run 116" in `runs/`): the ramp units now use the
-  mixer's stem select, which the `rtl` check could not pair as a merged copy; the
-  final revision's flow sets a placement density of 0.76, a soft blockage in strip
-  A's lower channel, shared tie cells, at most two clock gates on a leaf of the top
-  tree, a clock port buffer and trimmed delay chains (`flow/final.mk`, none of which
-  the base sees); and the routed ECO gives a clock buffer over the fanout limit a
-  twin. The base's place, cts and eco stages, rebuilt with the changed scripts, gave
-  byte-identical databases.
 - The final revision's functional constraints add `constraints/final/reset_bound.sdc`,
   which counts the reference register's clock latency into the `rst_n` reset
   crossing's bound, so that 3 ns are left on chip as the constraint states. The base
@@ -89,17 +91,16 @@ Open:
 - The sign-off DRC did not run the density rules (its own note), and the layout has
   filler cells but no metal or active fill; fill is left to the chip
   (`doc/integration.rst`).
-- Two mutants survive in sign-off's count (29 of 30, 19 of 20): "active SHIFT not
-  reset" and "result status copied in every cycle". The probe bench catches both on
-  the RTL, but sign-off's mutant check simulates a flat netlist in which the probes
-  cannot attach (`doc/verification.rst`).
+- Two mutants survive in sign-off's count on both revisions (29 of 30, 19 of 20):
+  "active SHIFT not reset" and "result status copied in every cycle". The probe
+  bench catches both on the base's RTL, but sign-off's mutant check simulates a
+  flat netlist in which the probes cannot attach (`doc/verification.rst`). On the
+  final revision's RTL the two mutants were not applied by hand.
 - The IR feed points assume chip TopMetal2 rails every 201.6 um per net; the chip
   must feed the block at least that densely (specification, Power).
-- `make signoff` has not yet been run from an empty build area. From this
-  session's stage times, the base takes about 1 minute to synthesize, about 85
-  minutes from floorplan to GDS at 7 threads (40 of them in detailed routing and 25
-  in the ECO) and about 70 minutes in sign-off, so both revisions side by side
-  should take about 3 hours; this is an estimate, not a measured run.
+- The final revision's hold margin is thin: +0.008 ns at the fast corner on SRAM
+  4's write enable, beyond the 50 ps hold uncertainty that the specification sets
+  and that the slack already counts (run 117).
 
 The `rtl` check passes with the table bank's stem selects and the mute history
 listed as retimed: synthesis merges five stem selects into equal mixer registers
