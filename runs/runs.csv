@@ -27,3 +27,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 116,2026-12-21,9853387,route (detailed; ECO),0.014,0.00,-0.014,4,0,651016,55.0,routed ECO gives the 16-load clock buffer a twin; sign-off setup +0.296 ns (mixer); hold +0.008 ns (SRAM 4 write enable); reset crossing +2.28 ns against the final's bound
 117a,2026-12-21,2a91c32,sign-off (make signoff),0.169,0.00,0.061,,0,613714,51.8,base revision rebuilt by make -j2 signoff from an empty build folder on a new machine; place and cts and final databases byte-identical to run 112's; own checks pass; SIGNOFF PASS
 117b,2026-12-21,2a91c32,sign-off (make signoff),0.296,0.00,0.008,,0,651016,55.0,final revision rebuilt in the same make beside the base; figures equal run 116's; own checks and frozen check pass; mutants 19 of 20 in control logic with the probe bench; SIGNOFF PASS
+118a,2026-12-21,2a91c32,release (signoff run --release),0.169,0.00,0.061,,0,613714,51.8,base revision on run 117's layout; SIGNOFF PASS; release DRC ran the main deck of 590 rules (extra rules in run 117); mutants by the own bench alone 29 of 30 and 18 of 20
+118b,2026-12-21,2a91c32,release (signoff run --release),0.296,0.00,0.008,,0,651016,55.0,final revision on run 117's layout; SIGNOFF PASS; release DRC ran the main deck of 590 rules (extra rules in run 117); mutants by the own bench alone 29 of 30 and 18 of 20

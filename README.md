@@ -17,8 +17,8 @@ clone with an empty build folder (run 117, flow inputs and configuration of comm
 **SIGNOFF PASS** for the final revision (crossfades), with every project check and
 the frozen check passing on both. The base's layout is byte-identical to run 112's
 (commit a229157) and the final's gives the figures of run 116 (commit 9853387);
-`runs/signoff.csv` holds both revisions' figures. The release runs are described
-under "Release 1.0" below. The base RTL is frozen at commit 7277a1a.
+`runs/signoff.csv` holds both revisions' figures. `signoff run --release` then
+ended SIGNOFF PASS on both (run 118, "Release 1.0" below). The base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions: die 1609.92 x 1016.82 um (1,636,999 um2,
 1.583:1) and core 1589.76 x 994.14 um (1,580,444 um2, 1.599:1), with the long side
@@ -105,6 +105,26 @@ Open:
 The `rtl` check passes with the table bank's stem selects and the mute history
 listed as retimed: synthesis merges five stem selects into equal mixer registers
 and keeps two mute bits inverted under other names.
+
+## Release 1.0
+
+Release 1.0 is the two layouts that commit 2a91c32's flow inputs and
+configurations build; the commits after it change only documents and run
+records. `signoff run --release` on the layouts of run 117 ("Run 118" in `runs/`):
+
+| revision | verdict |
+|---|---|
+| base (`signoff/hapuku_dsp.toml`) | SIGNOFF PASS: 31 passed; not applicable: frozen, levels, faults |
+| final, crossfades (`signoff/hapuku_dsp_final.toml`) | SIGNOFF PASS: 33 passed; not applicable: levels |
+
+Open items at the release, none of them a failed check: the release DRC ran the
+kit's main deck (590 rules) and not its extra rules, which the tool leaves out of a
+release of over 10,000 cells (they ran in run 117: 862 rules, 0 markers); density
+and fill are left to the chip; two mutants survive on each revision in the
+sign-off's count; the final revision's hold margin is +0.008 ns; the base's
+`rst_n` crossing bound is tighter than the final's; the chip must feed the grid at
+the assumed TopMetal2 crossings. Each is described under "What is closed and
+what is open".
 
 ## Using the repository
 
