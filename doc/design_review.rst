@@ -72,8 +72,9 @@ First review
      - The drop is budgeted by area (at most 9.5% of the base's cell area) and a
        trial synthesis sizes it before the base RTL freeze.
      - trial synthesis of the crossfade patch: 7.3% of the base's cell area
-       (crossfade document, Trial synthesis); the final revision's placed
-       utilization is not yet measured
+       (crossfade document, Trial synthesis); the final revision's layout:
+       49.9% placed and 54.96% routed (``scripts/utilization.tcl``, run 117),
+       against at most 56%
    * - DR7
      - A write of mute = 0 held across a core reset lands after the reset, so the
        core leaves reset unmuted.
