@@ -136,7 +136,7 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage, muta
 the flow through placement, `signoff run --early` on the placed database and the
 project's floorplan check, and for the final revision its bench on the patched copy
 and `signoff run --early` on its synthesized netlist. On a clean clone with an empty
-HOME it took 14 minutes 18 seconds (commit 9046a04). Other targets:
+HOME it took 9 minutes 45 seconds (commit f17acc0, on the machine of runs 117 and 118). Other targets:
 
 | target | what it does |
 |---|---|
