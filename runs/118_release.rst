@@ -48,3 +48,17 @@ record              20 of 20    21 of 21
 The mutant figures are what the release counts: the design's own bench alone,
 without the probe bench (29 of 30 and 18 of 20 on each revision), against the
 limits of 85% and 70%.
+
+Record run
+----------
+
+Since run 116 had written the final revision's rows of ``runs/signoff.csv``
+before it was cut off, one more whole run of the final revision on the same
+layout wrote them again with ``--record``, 15:55 to 16:34::
+
+    signoff run signoff/hapuku_dsp_final.toml -D build=build --out build/signoff/hapuku_dsp_final_record --record
+    SIGNOFF PASS hapuku_dsp_final: 32 passed; not applicable: levels, record
+
+It left ``runs/signoff.csv`` byte for byte as committed, so the final revision's
+recorded figures now come from a whole run that ended SIGNOFF PASS. Its DRC ran
+the main and extra decks (862 rules) with 0 markers.

@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 117b,2026-12-21,2a91c32,sign-off (make signoff),0.296,0.00,0.008,,0,651016,55.0,final revision rebuilt in the same make beside the base; figures equal run 116's; own checks and frozen check pass; mutants 19 of 20 in control logic with the probe bench; SIGNOFF PASS
 118a,2026-12-21,2a91c32,release (signoff run --release),0.169,0.00,0.061,,0,613714,51.8,base revision on run 117's layout; SIGNOFF PASS; release DRC ran the main deck of 590 rules (extra rules in run 117); mutants by the own bench alone 29 of 30 and 18 of 20
 118b,2026-12-21,2a91c32,release (signoff run --release),0.296,0.00,0.008,,0,651016,55.0,final revision on run 117's layout; SIGNOFF PASS; release DRC ran the main deck of 590 rules (extra rules in run 117); mutants by the own bench alone 29 of 30 and 18 of 20
+118c,2026-12-21,2a91c32,sign-off (--record),0.296,0.00,0.008,,0,651016,55.0,final revision on run 117's layout; whole run with --record; SIGNOFF PASS; runs/signoff.csv rewritten with the same values

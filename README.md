@@ -17,7 +17,8 @@ clone with an empty build folder (run 117, flow inputs and configuration of comm
 **SIGNOFF PASS** for the final revision (crossfades), with every project check and
 the frozen check passing on both. The base's layout is byte-identical to run 112's
 (commit a229157) and the final's gives the figures of run 116 (commit 9853387);
-`runs/signoff.csv` holds both revisions' figures. `signoff run --release` then
+`runs/signoff.csv` holds both revisions' figures, the final's written again by a
+whole `--record` run that ended SIGNOFF PASS with the same values (run 118). `signoff run --release` then
 ended SIGNOFF PASS on both (run 118, "Release 1.0" below). The base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions: die 1609.92 x 1016.82 um (1,636,999 um2,
