@@ -18,8 +18,9 @@ clone with an empty build folder (run 117, flow inputs and configuration of comm
 the frozen check passing on both. The base's layout is byte-identical to run 112's
 (commit a229157) and the final's gives the figures of run 116 (commit 9853387);
 `runs/signoff.csv` holds both revisions' figures, the final's written again by a
-whole `--record` run that ended SIGNOFF PASS with the same values (run 118). `signoff run --release` then
-ended SIGNOFF PASS on both (run 118, "Release 1.0" below). The base RTL is frozen at commit 7277a1a.
+whole `--record` run that ended SIGNOFF PASS with the same values (run 118).
+`signoff run --release` then ended SIGNOFF PASS on both (run 118, "Release 1.0"
+below). The base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions: die 1609.92 x 1016.82 um (1,636,999 um2,
 1.583:1) and core 1589.76 x 994.14 um (1,580,444 um2, 1.599:1), with the long side
