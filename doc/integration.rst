@@ -275,6 +275,9 @@ for it. The chip's own timing should start from ``views/48k/hapuku_dsp_func.sdc`
 whose clock has the grade's period. Sign-off of run 127 (commit 34fd6cb) passed with
 +0.062 ns of setup (the read register of SRAM 7) and +0.053 ns of hold (an input of
 SRAM 4 at the fast corner), at 55.66% of the free core.
+It is part of Release 1.1 (commit ad300e8), in which ``make -j2 signoff`` rebuilt it
+from a clean checkout to the same layout and signed it off again with the base and
+the final revision (run 131).
 
 Open items
 ----------

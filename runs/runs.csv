@@ -41,7 +41,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 127,2026-12-21,34fd6cb,sign-off (--record),0.061,0.00,0.053,,0,659255,55.7,grade; ECO buffers two slow clock gate outputs and repairs hold to 0.1 ns; SIGNOFF PASS in a whole --record run; own checks and frozen check pass
 128a,2026-12-21,e16b1c7,sign-off (make signoff-base signoff-final),0.169,0.00,0.061,,0,613714,51.8,base rebuilt from an empty build folder with the grade's flow in place; place and cts and final databases byte-identical to run 117's; own checks pass; SIGNOFF PASS; 83 min 37 s with the final beside it
 128b,2026-12-21,e16b1c7,sign-off (make signoff-base signoff-final),0.296,0.00,0.008,,0,651016,55.0,final revision rebuilt in the same make; databases byte-identical to run 117's; own checks and frozen check pass; SIGNOFF PASS
-130,2026-12-21,07fe874,release (signoff run --release),0.061,0.00,0.053,,0,659255,55.7,grade on run 127's layout; SIGNOFF PASS (33 passed); record check holds every figure; release DRC ran the main deck of 590 rules; mutants by the own bench alone 29 of 30 and 19 of 20 (survivors 31 and 94)
+130,2026-12-21,07fe874,release (signoff run --release),0.061,0.00,0.053,,0,659255,55.7,grade on run 127's layout; SIGNOFF PASS (33 passed); record check holds every figure; release DRC ran the main deck of 590 rules; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96; corrected from the run's report)
 129a,2026-12-21,fe9dc72,sign-off (make -j2 -k signoff),0.169,0.00,0.061,,0,613714,51.8,base rebuilt with both others from an empty build folder; databases byte-identical to run 117's; SIGNOFF PASS; whole make 147 min 59 s beside other runs
 129b,2026-12-21,fe9dc72,sign-off (make -j2 -k signoff),0.296,0.00,0.008,,0,651016,55.0,final revision in the same make; databases byte-identical to run 117's; SIGNOFF PASS
 129c,2026-12-21,fe9dc72,sign-off (make -j2 -k signoff),0.058,0.00,0.014,,,656495,55.4,grade in the same make at a commit before run 127's ECO settings; clock tree to detailed route databases byte-identical to run 126's; SIGNOFF FAIL (port skew 0.512 ns; no committed views or recorded figures at that commit)
+131a,2026-12-22,ad300e8,sign-off (make -j2 -k signoff),0.169,0.00,0.061,,0,613714,51.8,Release 1.1 make from a fresh clone with an empty build folder and nothing else running; base databases byte-identical to run 117's; own checks pass; SIGNOFF PASS (31 passed); whole make 2 h 2 min 1 s; exit 0
+131b,2026-12-22,ad300e8,sign-off (make -j2 -k signoff),0.296,0.00,0.008,,0,651016,55.0,final revision in the same make; databases byte-identical to run 117's; own checks and frozen check pass; SIGNOFF PASS (33 passed)
+131c,2026-12-22,ad300e8,sign-off (make -j2 -k signoff),0.061,0.00,0.053,,0,659255,55.7,grade in the same make; clock tree to final databases byte-identical to run 127's; own checks and frozen check pass; record check holds every figure; SIGNOFF PASS (33 passed)
+132,2026-12-22,ad300e8,release (signoff run --release),0.061,0.00,0.053,,0,659255,55.7,grade on run 131's layout; SIGNOFF PASS (33 passed); record check holds every figure; release DRC ran the main deck; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96)

@@ -23,9 +23,11 @@ The 48 kHz-family speed grade, the final revision at 147.456 MHz (6.7816 ns) in 
 base's slot, ended **SIGNOFF PASS** in a whole `--record` run on run 127's layout
 (commit 34fd6cb), with every project check and the frozen check passing; its
 figures are in `runs/signoff.csv`, and `signoff run --release` on it ended SIGNOFF
-PASS (run 130). Release 1.1 is not made yet: a `make -j2 signoff` of all three
-from a clean checkout at the release commit is still to run (see "Release 1.1").
-The
+PASS (run 130). **Release 1.1** is made at commit ad300e8: `make -j2 signoff` from a
+fresh clone with an empty build folder rebuilt all three layouts (the base's and
+the final revision's byte for byte as in run 117, the grade's as in run 127) and
+ended SIGNOFF PASS for all three in 2 hours 2 minutes (run 131), and `signoff run
+--release` on the grade ended SIGNOFF PASS (run 132). See "Release 1.1". The
 base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions and the grade: die 1609.92 x 1016.82 um (1,636,999 um2,
@@ -103,15 +105,12 @@ bound from `mean_clock_arrival`; a planned reset tree, Sklansky carry networks,
 the repair's buffer chains taken out, SRAM input hold cells and clock gate output
 buffers in the routed ECO; its views under `views/48k`; the specification's
 section on the grade with its timing budget and reset table; SIGNOFF PASS in a
-whole `--record` run with every own check and the frozen check passing (run 127).
-The trial placement, the classes of failing paths and what each change gained are
+whole `--record` run with every own check and the frozen check passing (run 127);
+Release 1.1, in which `make -j2 signoff` rebuilt all three from a clean checkout
+and signed them off (run 131, commit ad300e8). The trial placement, the classes of failing paths and what each change gained are
 in runs 119 to 127.
 
 Open:
-- Release 1.1 is not made. `make -j2 signoff` of all three from a clean checkout
-  ran at commit fe9dc72 (run 129), before the grade's last ECO settings, so it has
-  not yet rebuilt run 127's layout (see "Release 1.1"). `signoff run --release`
-  on the grade ended SIGNOFF PASS (run 130).
 - The grade's setup margin is thin, +0.062 ns at the slow corner on SRAM 7's read
   registers (clock to data out 5.19 ns in a 6.78 ns cycle), and its free-core
   utilization is 55.66% against 56%.
@@ -120,7 +119,12 @@ Open:
 - The grade's design description in run 127 named a content-identical copy of its
   sources in another build folder (`/var/cache/hapuku/alt/build/48k/source`), where
   run 127 was built; the databases were then copied into the build folder that
-  sign-off read.
+  sign-off read. Run 131 rebuilt the grade in its own build folder from a clean
+  checkout, to the same databases, and signed it off there.
+- In the release runs, which count mutants by the design's own bench alone, the
+  grade catches 18 of 20 control mutants (numbers 94 and 96 survive) and 29 of 30
+  of all (number 31), as the final revision did in Release 1.0 (runs 118, 130 and
+  132); the probe bench catches number 94 in the whole runs.
 - The final revision's functional constraints add `constraints/final/reset_bound.sdc`,
   which counts the reference register's clock latency into the `rst_n` reset
   crossing's bound, so that 3 ns are left on chip as the constraint states. The base
@@ -172,19 +176,29 @@ what is open".
 
 ## Release 1.1
 
-Release 1.1 is to add the speed grade to the two layouts of Release 1.0. It is not
-made yet. What has run:
+Release 1.1 adds the 48 kHz-family speed grade (the final revision at 147.456 MHz,
+6.7816 ns, in the base's slot) to the two layouts of Release 1.0, which it
+leaves unchanged. It is the three layouts that commit ad300e8's flow inputs and
+configurations build; the commits after it change only documents and run
+records.
 
 | design | verdict |
 |---|---|
-| speed grade (`signoff/hapuku_dsp_48k.toml`), run 127's layout, commit 34fd6cb | SIGNOFF PASS in a whole `--record` run: 32 passed; not applicable: levels, record |
-| speed grade, `signoff run --release` on run 127's layout, commit 07fe874 (run 130) | SIGNOFF PASS: 33 passed; not applicable: levels; the record check holds every recorded figure; release DRC ran the kit's main deck only; mutants by the own bench alone 29 of 30 and 19 of 20 |
-| base and final, `make -j2 -k signoff-base signoff-final` from an empty build folder, commit e16b1c7 (run 128) | SIGNOFF PASS (31 passed) and SIGNOFF PASS (33 passed); databases byte-identical to run 117's; 83 minutes |
-| all three, `make -j2 -k signoff` from an empty build folder, commit fe9dc72 (run 129) | base SIGNOFF PASS (31 passed) and final SIGNOFF PASS (33 passed), databases byte-identical to run 117's; grade SIGNOFF FAIL (clocks, rebuilt, record), because that commit predates run 127's ECO settings, views and figures; 148 minutes beside other runs |
+| all three, `make -j2 -k signoff` from a fresh clone of ad300e8 with an empty build folder, nothing else running (run 131) | base SIGNOFF PASS (31 passed; not applicable: frozen, levels, faults), final SIGNOFF PASS (33 passed; not applicable: levels), grade SIGNOFF PASS (33 passed; not applicable: levels); every project check and both frozen checks pass; base and final databases byte-identical to run 117's, the grade's clock tree to final databases to run 127's; 2 hours 2 minutes 1 second, exit 0 |
+| speed grade (`signoff/hapuku_dsp_48k.toml`), `signoff run --release` on run 131's layout at ad300e8 (run 132) | SIGNOFF PASS: 33 passed; not applicable: levels; the record check holds every recorded figure; release DRC ran the kit's main deck only; mutants by the own bench alone 29 of 30 and 18 of 20 |
+| speed grade, whole `--record` run on run 127's layout, commit 34fd6cb (run 127) | SIGNOFF PASS: 32 passed; not applicable: levels, record; wrote the grade's rows of `runs/signoff.csv` |
+| speed grade, `signoff run --release` on run 127's layout, commit 07fe874 (run 130) | SIGNOFF PASS: 33 passed; not applicable: levels |
 
-Still to run: `make -j2 signoff` of all three from a clean checkout at the
-release commit, timed, which must rebuild run 127's layout for the grade and run
-117's for the base and the final revision.
+Earlier rebuilds: run 128 (e16b1c7, base and final, 83 minutes) and run 129
+(fe9dc72, all three beside other runs, 148 minutes; the grade failed there, at a
+commit before run 127's ECO settings).
+
+Open items at Release 1.1, none of them a failed check: the grade's setup margin
+is +0.062 ns and its utilization 55.66% of 56%; the equivalence check leaves 106
+of 14,615 compare points to random simulation; the release DRC ran the main deck
+only; density and fill are left to the chip; mutants survive as listed; the final
+revision's hold margin is +0.008 ns. Each is described under "What is closed and
+what is open".
 
 ## Using the repository
 
