@@ -210,9 +210,9 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage, muta
 the flow through placement, `signoff run --early` on the placed database and the
 project's floorplan check, for the final revision its bench on the patched copy
 and `signoff run --early` on its synthesized netlist, and the same two for the
-speed grade at 6.7816 ns. On a clean clone with an empty HOME it took 5 minutes 43
-seconds at commit 07fe874 and 9 minutes 8 seconds at fe9dc72, each with other runs
-beside it (9 minutes 45 seconds at f17acc0, before the grade). Other targets:
+speed grade at 6.7816 ns. On a clean clone with an empty HOME it took 6 minutes 21
+seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
+commit 07fe874 and 9 minutes 8 seconds at fe9dc72 with other runs beside it (9 minutes 45 seconds at f17acc0, before the grade). Other targets:
 
 | target | what it does |
 |---|---|
