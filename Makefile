@@ -89,4 +89,5 @@ clean:
 -include flow/final.mk
 -include flow/48k.mk
 -include flow/views.mk
+-include flow/r2.mk
 include flow/ci.mk

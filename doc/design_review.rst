@@ -191,3 +191,84 @@ trial runs.
      - ``crossfade`` and ``ramp_writes`` on the grade's copy, bit-exact
        against the model; sign-off's equivalence check of the grade; timing
        in run 126
+
+Revision 2: crossfade status bit
+--------------------------------
+
+DR16 is the case that decides how the status bit is collected. DR17 to DR21 came
+from the review of the release plan, each as it stood before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR16
+     - A status taken from the ramp unit's result at the slot just visited
+       reads 0 as soon as one ramp lands. A ramp on stem 2 lands in frame F
+       while stem 5's ramp runs on, so the host would read 0 for the rest of
+       frame F and start the next fade with stem 5 still moving.
+     - high
+     - A collector register takes the ramp units' reached results over all
+       16 moves of a frame (E6 to E13), and ``RAMP`` takes the collected value
+       only at stem 7's slot, E13. It reads 0 only after a frame in which every
+       move reached its target.
+     - ``ramp_status``: two ramps that land in different frames, with a
+       ``STATUS`` read in each frame between
+   * - DR17
+     - The grade's revision 2 would never run the status cases. The grade's
+       design description and cases are written by its build script from the
+       final revision's copy, so a patch applied after the grade's own patch
+       edits a description that nothing reads, and its cases would be timed
+       for 7.3814 ns.
+     - high
+     - The grade's revision 2 is the final revision 2's copy made into the
+       grade by ``scripts/grade_apply.sh``, as the grade is made from the final
+       revision.
+     - Both descriptions list the new runs, and the grade's cases are written
+       at 6.7816 ns (``make grade-r2-source``); the grade's bench in CI
+   * - DR18
+     - ``RAMP`` read 0 before lock. A target written after a core reset and
+       before lock gets no ramp slot, since the phase rests outside the frame,
+       so ``RAMP`` stays 0 while the gain differs from its target.
+     - medium
+     - An accepted ``XFADE_TARGET`` write sets ``RAMP`` at the apply edge, and
+       the host's rule is that ``RAMP`` never reads 0 while a gain differs from
+       its target.
+     - ``ramp_status``: a target written before lock
+   * - DR19
+     - Copying the fan-in cones of the new flop and of the ``INFO`` bits into
+       the routed database duplicates the ramp units' compares and whole slices
+       of the read multiplexer, several hundred cells, against about 4,085 um2
+       (about 290 cells) left below 56% in the grade.
+     - medium
+     - The ECO taps existing nets found by their function on the released
+       netlist and adds only the gates that no existing net gives; the sign-off
+       equivalence check proves the result against the resynthesized RTL.
+     - The ECO records' cells added, and the utilization check (runs 133 and
+       134)
+   * - DR20
+     - New flops could unbalance the scan chains. Chains 0 to 6 must stay
+       within one flop of each other, so two new flops on one chain, or one on
+       the longest, fail, and a flop left out fails scan coverage.
+     - medium
+     - The new flops are scan flops, one to a chain among the shortest clk
+       chains, each after its nearest flop, with the new chain order written
+       by the ECO stage.
+     - The floorplan and scan targets check and the scan shift on both
+       revisions 2 (runs 133 and 134)
+   * - DR21
+     - The frozen table was narrower than the ECO round. A resized cell can be
+       moved by legalization, and a new flop on a clock leaf that already has
+       eight sinks breaks the fanout limit, so the flow's twin buffer breaks
+       the ``clock_tree`` keep, as in run 116.
+     - medium
+     - No existing cell is legalized: the new cells go to free sites found by
+       the ECO stage, and the round resizes nothing. New flops take clock,
+       reset and scan enable nets that have fewer than eight sinks, and the
+       new flops are listed under ``except`` for the clock tree.
+     - Sign-off's frozen figures and the fanout check (runs 133 and 134)

@@ -768,6 +768,46 @@ every read slot before the tree reads them. Without a reset they would take 256 
 3,746 loads off the core reset and would leave the tree's depth as it is, so the
 grade keeps them as they are.
 
+Revision 2: crossfade status
+----------------------------
+
+Revision 2 of the final revision (``hapuku_dsp_final_r2``, 135.4752 MHz) and of
+the speed grade (``hapuku_dsp_48k_r2``, 147.456 MHz) adds one read-only status bit,
+``RAMP`` in bit 5 of ``STATUS``, and ``INFO`` reads 0x21 (revision 2, one EQ
+section). The host learns that every crossfade has ended from one read of
+``STATUS``, instead of reading the 16 ``GAIN`` and 16 ``XFADE_TARGET`` registers
+over the ring. Nothing else changes: pins, latency, frame timing, the other
+registers and every target of this specification are those of the revision it
+changes.
+
+The rule the host relies on is that ``RAMP`` never reads 0 while any gain differs
+from its target. Each ramp unit already decides at its write slot whether the step
+reaches the target, and when it does the gain written equals the target. A
+collector register takes that result over the frame's 16 moves, starting at stem
+0's slot (E6) and ending at stem 7's slot (E13, phase 1 of the next frame), and
+``RAMP`` takes the collected value at E13. An accepted ``XFADE_TARGET`` write sets
+``RAMP`` at the apply edge E4, which covers a target written before lock, when no
+ramp slot runs. A ``STATUS`` read applied in frame F therefore sees 1 until the
+frame after the one in which the last gain lands. ``RAMP`` resets to 0 with the
+core, together with every gain and target.
+
+The change is made as a functional ECO on each revision's released routed
+database, because the chip has been laid out around the released block. The RTL
+change is two flops and a few gates in ``core_regs``, and it goes in the patch
+``eco/ramp_status.patch`` on top of ``eco/crossfade.patch``. The layout change
+taps existing nets, found by their function on the released netlist: the two ramp
+units' reached results, the apply strobe, the address decodes of ``STATUS``,
+``INFO`` and ``XFADE_TARGET``, and the read multiplexer. The ``INFO`` term at bit
+4 is taken out by tying its gate input low, and the bit 5 term (``INFO``, or
+``STATUS`` and ``RAMP``) joins the read multiplexer at the gate input with the
+most setup slack. A gate copy of the 16 target compares and of the read
+multiplexer slices would have been several hundred cells, against about 290 cells
+that the grade has left below 56%.
+
+The round also gives the final revision's thinnest hold endpoints a delay cell,
+so that no fast-corner hold endpoint is within 30 ps of zero (the released final
+revision has +8 ps at SRAM 4's write enable).
+
 Reference model
 ---------------
 

@@ -4,9 +4,10 @@
 
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-early ci-final ci-final-function ci-final-early ci-48k ci-48k-function ci-48k-early
+.PHONY: ci ci-function ci-early ci-final ci-final-function ci-final-early ci-48k ci-48k-function ci-48k-early \
+  ci-r2 ci-final-r2 ci-48k-r2
 
-ci: ci-function place ci-early check-floorplan ci-final ci-48k
+ci: ci-function place ci-early check-floorplan ci-final ci-48k ci-r2
 
 # the floorplan check reads the placed database
 check-floorplan: place
@@ -36,3 +37,13 @@ ci-48k-function: grade-source
 
 ci-48k-early: grade-synth
 	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k.early --early $(GRADE_BUILD)/synth/$(DESIGN).v
+
+# revisions 2: the patched bench with the status runs, at each one's clk
+# period, on its patched copy
+ci-r2: ci-final-r2 ci-48k-r2
+
+ci-final-r2: final-r2-source
+	signoff run $(R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final_r2 --only lock,design,bench
+
+ci-48k-r2: grade-r2-source
+	signoff run $(GRADE_R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k_r2 --only lock,design,bench

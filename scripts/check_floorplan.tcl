@@ -556,9 +556,12 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     incr wired
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high_shapes "[$net getName] on [[$shape getTechLayer] getName]"
+    # paths, junctions and shorts carry the layer of the wire that follows
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+      if {$op <= 3 && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+        lappend high_shapes "[$net getName] on [[$decoder getLayer] getName]"
         break
       }
     }
