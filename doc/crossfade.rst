@@ -20,10 +20,19 @@ Address       Register           Access Reset    Contents
 0x820 + 2s+b  ``XFADE_TARGET``   RW     0x0      target of the gain, same format as ``GAIN``
 0x830 + 2s+b  ``XFADE_STEP``     RW     0x0      step in gain LSBs per frame, 8 bits unsigned;
                                                  0 holds the gain where it is
+0x801 bit 5   ``STATUS.RAMP``    R      0        revision 2 only: 1 while a gain may still differ
+                                                 from its target (Ramp status below)
 ============= ================== ====== ======== ==================================================
 
 ``INFO`` reads 0x11 in the final revision (revision 1, one EQ section). The crossfade
 addresses are no longer refused.
+
+Revision 2 of the final revision and of the speed grade (``hapuku_dsp_final_r2`` and
+``hapuku_dsp_48k_r2``, Release 1.2) adds the read-only RAMP bit to ``STATUS``, and its
+``INFO`` reads 0x21 (revision 2, one EQ section). Nothing else changes, neither a pin nor the
+latency, the frame timing or another register. Its RTL is a second patch,
+``eco/ramp_status.patch``, which ``scripts/r2_apply.sh`` applies on top of this one in a copy
+of the sources, and it goes into each released layout as an ECO.
 
 Ramp law
 --------
@@ -117,6 +126,83 @@ the ramp units' selects as well, which are idle at the apply edge. That saves a 
 multiplexer for 26 bits. Targets and steps sit behind clock gates that open only on a
 write, like the gains.
 
+Ramp status (revision 2)
+------------------------
+
+A host that fades a gain wants to know when the fade is over without reading back all 16
+gains and targets. ``STATUS`` bit 5, RAMP, tells it. RAMP never reads 0 while any of the 16
+gains differs from its target, before lock as well, and it reads 0 from the frame after the
+one in which the last gain lands. A step of 0 with the gain away from its target keeps RAMP
+at 1. Writes to bit 5 do nothing, and bits 3 to 0 are still cleared by writing 1.
+
+Each ramp unit already decides at E6+s whether the step of stem s reaches the target, since
+that decision makes the target itself the new gain. RAMP is built from these 16 decisions. A
+collector flop takes the "not reached" of stem 0 at E6 and ORs in every slot up to stem 7 at
+E13. At E13 RAMP takes the collector together with stem 7's own decision, so it is 1 exactly
+when some gain written in the frame differs from its target. Between E13 and the next E6 the
+collector follows the idle ramp units, and E6 drops whatever it gathered there.
+
+====================================== ==========================================================
+Edge                                   RAMP after the edge
+====================================== ==========================================================
+E4 of frame F                          1 if an ``XFADE_TARGET`` write is applied at this edge,
+                                       else unchanged
+E13 of frame F (phase 1 of frame F+1)  1 if any of the 16 moves of frame F fell short of its
+                                       target, else 0
+core reset                             0
+====================================== ==========================================================
+
+Before lock there is no E13, and a target write applied on the core's local count sets
+RAMP there. ``GAIN`` and ``XFADE_STEP`` writes leave RAMP alone. A gain write makes its gain
+equal to its target, so the next E13 finds that move reached. A ring reset does not reach
+RAMP at all.
+
+A ``STATUS`` read is applied at E4 of some frame F. It sees RAMP as E13 of frame F-1 left it,
+or 1 after a target write applied in an earlier frame whose ramp has not ended. So a read
+finds RAMP at 1 up to the frame in which the last gain lands and at 0 from the next one.
+RAMP falls at most seven cycles after the last gain lands, since stem 0 lands at E6 and
+stem 7 at E13.
+
+Once the block is locked, RAMP is loaded again at every E13. A wrong value set at any other
+edge would therefore last less than a frame, and no read could see it. Before lock RAMP holds
+whatever it has, which is why the bench also tries STATUS writes and a ring reset there.
+
+Where requests meet a ramp
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================== ==============================================================
+Case                                  Outcome (revision 2)
+===================================== ==============================================================
+``XFADE_TARGET`` write before lock    The write is applied at once on the local count and sets
+                                      RAMP. No gain moves before lock, so RAMP stays 1 until E13
+                                      of the first frame after the lock in which every move
+                                      reaches its target. For a target equal to its gain that is
+                                      the lock frame.
+``GAIN`` write, landing frame         A gain write applied in the frame in which a ramp lands comes
+                                      at E4, before the moves of the frame (E6 to E13), and ends
+                                      that ramp at once. Its move then reaches the target, so
+                                      RAMP falls at E13 of the same frame unless another gain is
+                                      still away from its target.
+``XFADE_TARGET`` write, landing frame RAMP is set at E4 and the frame's move already heads for the
+                                      new target. If that lies beyond the step, the ramp goes on
+                                      and RAMP stays 1. If the step reaches it, RAMP falls at E13
+                                      of the same frame, as it would have without the write.
+``STATUS`` write as RAMP changes      This cannot happen. RAMP changes at E13, which is phase 1,
+                                      and at the E4 of a target write. A ``STATUS`` write is
+                                      applied at an E4 of its own, since the core applies one
+                                      entry per frame. Bit 5 ignores the write anyway, and bits 3
+                                      to 0 are cleared as before.
+core reset alone in mid-ramp          RAMP returns to 0 with the gains, targets and steps, so
+                                      every gain equals its target and the ramp does not resume.
+                                      A read in the first ring cycle after the reset reads 0, with
+                                      LOCKED 0 until the block locks again.
+ring reset alone in mid-ramp          The core keeps running, so the ramps go on and RAMP keeps
+                                      following them. A read in the first ring cycle after the
+                                      reset finds RAMP as the ramps give it. A target write whose
+                                      word 2 arrived before the reset may have been applied, and
+                                      then its ramp runs and RAMP shows it.
+===================================== ==============================================================
+
 Trial synthesis
 ---------------
 
@@ -183,3 +269,9 @@ temporary configuration that names the copy's design description, and the latenc
 22 cycles in every epoch. The bench reads the copy's cases through ``+cases``. A ramp
 unit that ignores the step of stem 0 passes ``crossfade`` and ``registers`` but fails
 ``ramp_writes`` at the read of the ramping gain.
+
+Revision 2 adds a twelfth run, ``ramp_status``. It reads RAMP while playing, in muted frames,
+before the lock and around both resets, and it aims its reads at the frames in which RAMP must
+change. The older runs now judge RAMP in every ``STATUS`` read. All twelve runs pass on both
+revision 2 copies through the sign-off bench check, and the testbench document (Revision 2)
+gives the run and the mutants that it catches.

@@ -217,8 +217,9 @@ from the review of the release plan, each as it stood before the fix.
        16 moves of a frame (E6 to E13), and ``RAMP`` takes the collected value
        only at stem 7's slot, E13. It reads 0 only after a frame in which every
        move reached its target.
-     - ``ramp_status``: two ramps that land in different frames, with a
-       ``STATUS`` read in each frame between
+     - ``ramp_status``: two ramps that land in different frames, with
+       ``STATUS`` read in the frame after the first lands and in the frame in
+       which the second lands
    * - DR17
      - The grade's revision 2 would never run the status cases. The grade's
        design description and cases are written by its build script from the

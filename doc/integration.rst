@@ -279,6 +279,23 @@ It is part of Release 1.1 (commit ad300e8), in which ``make -j2 signoff`` rebuil
 from a clean checkout to the same layout and signed it off again with the base and
 the final revision (run 131).
 
+Revision 2
+----------
+
+Revision 2 of the final revision (``hapuku_dsp_final_r2``) and of the speed grade
+(``hapuku_dsp_48k_r2``) adds the crossfade status bit, ``RAMP`` in bit 5 of
+``STATUS``, and ``INFO`` reads 0x21. It is a functional ECO on each one's released
+routed database, so nothing changes at the pins: outline, pins, pin order, SRAM
+placement and power grid are those of the released layout, no released cell has
+moved, and the frozen check against the base passes. The chip takes the new
+revision's views from ``views/final_r2`` or ``views/48k_r2``. Their LEF is the
+released one's, and their Liberty models carry the timing of the changed layout,
+which moves the port timing by a few picoseconds at most, since the new cells sit
+inside the block behind the command register. The host software reads ``INFO``
+to tell the revisions apart (0x11 for revision 1, 0x21 for revision 2) and may
+poll ``STATUS`` bit 5 instead of the 32 gain and target registers. "Crossfades",
+section Crossfade status, gives the bit's timing.
+
 Open items
 ----------
 

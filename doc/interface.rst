@@ -183,11 +183,12 @@ Address       Register              Access Reset    Contents
                                                     read only)
 0x801         ``STATUS``            R/W1C  0x0      bit 0 OVL_LEFT, bit 1 OVL_RIGHT, bit 2 FRAME_ERR,
                                                     bit 3 REFUSED (write 1 to clear); bit 4 LOCKED
-                                                    (read only)
+                                                    (read only); bit 5 RAMP (read only, revision 2
+                                                    of the final revision and of the grade)
 0x802         ``EQ_COMMIT``         RW     0x0      write bit j = 1 to commit section j; reads give
                                                     the commits not yet done
 0x803         ``INFO``              R      0x1      bits [3:0] EQ sections per bus, bits [7:4]
-                                                    revision (0 base, 1 final)
+                                                    revision (0 base, 1 final, 2 its revision 2)
 0x810 + 2s+b  ``GAIN``              RW     0x0      gain of stem s onto bus b (0 left, 1 right),
                                                     18-bit two's complement, 1.0 = 0x10000
 0x820 + 2s+b  ``XFADE_TARGET``      --              reserved: refused (4) in the base revision; the
@@ -200,7 +201,9 @@ Address       Register              Access Reset    Contents
                                                     (4 bits); other c refused (4)
 ============= ===================== ====== ======== =================================================
 
-The crossfade document gives the final revision's registers and ramp law. Reads of
+The crossfade document gives the final revision's registers and ramp law, and the RAMP
+bit of its revision 2. RAMP never reads 0 while a gain differs from its crossfade target,
+and it reads 0 from the frame after the one in which the last gain lands. Reads of
 ``EQ_COEF`` return the shadow set. The reset value of both the shadow and
 the active set is the pass-through section: B0 = 0x100_0000, all others zero.
 Status flags are sticky. ``OVL_LEFT`` and ``OVL_RIGHT`` are set by any clipped
@@ -241,4 +244,20 @@ ring write and a running ramp        final revision only: a write of ``GAIN`` se
                                      and stops its ramp; a write of ``XFADE_TARGET`` or
                                      ``XFADE_STEP`` starts or changes the ramp from the
                                      current gain at the next frame
+``XFADE_TARGET`` write before lock   revision 2: RAMP is set at once and stays 1 until the
+                                     first frame after the lock whose moves all reach their
+                                     targets has ended
+``GAIN``, landing frame              revision 2: a gain write applied in the frame in which a
+                                     ramp lands ends it before the frame's moves, and RAMP
+                                     reads 0 from the next frame unless another ramp runs
+``XFADE_TARGET``, landing frame      revision 2: a target write applied in that frame turns
+                                     the frame's move toward the new target, and RAMP stays 1
+                                     unless that move reaches it
+``STATUS`` write as RAMP changes     revision 2: cannot happen, since RAMP changes at phase 1
+                                     and at the apply edge of a target write only. Writes to
+                                     bit 5 are ignored
+core reset alone in mid-ramp         revision 2: RAMP reads 0 with the gains and targets
+                                     cleared, from the first read after the reset
+ring reset alone in mid-ramp         revision 2: the ramps and RAMP go on, and the first read
+                                     after the reset sees RAMP as the ramps give it
 ==================================== ==========================================================

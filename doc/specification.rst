@@ -804,6 +804,10 @@ most setup slack. A gate copy of the 16 target compares and of the read
 multiplexer slices would have been several hundred cells, against about 290 cells
 that the grade has left below 56%.
 
+The revision 2 model gives ``RAMP`` and ``INFO`` through ``read(address)``, and its
+self-checks cover both ("Crossfades", section Verification). The bench checks
+``RAMP`` in its own run, ``ramp_status``.
+
 The round also gives the final revision's thinnest hold endpoints a delay cell,
 so that no fast-corner hold endpoint is within 30 ps of zero (the released final
 revision has +8 ps at SRAM 4's write enable).

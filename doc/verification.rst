@@ -255,6 +255,190 @@ timeline: unmute planned for frame 10336, bench already at frame 10656``. With i
 own cases sign-off's bench check passes all 15 items, with a latency of 22 cycles
 (``signoff run --only lock,design,bench`` on the grade's configuration).
 
+Revision 2: crossfade status
+----------------------------
+
+Revision 2 of the final revision and of the speed grade (``hapuku_dsp_final_r2`` and
+``hapuku_dsp_48k_r2``) adds the read-only RAMP bit of ``STATUS`` and revision 2 in
+``INFO`` (crossfade document, Ramp status). Its patch, ``eco/ramp_status.patch``, changes
+the bench, the model and the case generator along with the RTL, and the copy's
+``design.json`` adds a twelfth run, ``ramp_status``. Sign-off's bench check takes at most
+twelve runs, so a further run would have to join one of these.
+
+In the patched bench ``check_info`` expects revision 2. Every ``STATUS`` check of the older
+runs now judges RAMP as 0 while the bench's register model has each target equal to its
+gain, and leaves RAMP out with a note otherwise. No older run reads ``STATUS`` while a ramp
+runs, so all of their reads judge RAMP, and their logs are the same as before the patch.
+For this the ``ring_rate`` run now enters its two queued gain writes through the register
+model, which sets their targets as well.
+
+The model keeps RAMP (``ramp_active``). A target write sets it, before lock as well, and
+every frame's ramp step sets it to whether any gain still differs from its target.
+``read()`` returns what the core answers for the registers that the model keeps, with
+RAMP alone in ``STATUS`` and 0x21 in ``INFO`` for one section. Its own checks cover both.
+
+Knowing the frame
+~~~~~~~~~~~~~~~~~
+
+RAMP changes between frames, so each read must be judged against the frame in which the
+core applied it. The older runs give each live write five candidate apply frames. The new
+run works the frame out instead. The core applies an entry in the first frame whose E0
+comes at or after the last ``clk`` edge before the ring edge that pushed it, which is the
+header of a read and word 2 of a write, because the pointer passes two synchronizer flops
+and the command register before the apply edge (specification, Register path). The bench
+counts the ``clk`` edges at every ring edge. It sends each packet of the run at a ring edge
+that keeps the push at least two ``clk`` edges clear of the last one that still makes its
+frame, so that a synchronizer resolving one edge late cannot move it, and it can aim a
+read or a write at a given frame.
+
+Three checks confirm the frames. Every ramping gain that the run reads must equal the
+model's gain for its frame, the streams that match the output must hold the event frames
+that the bench worked out, and every aimed read must land in its frame. Two kinds of read
+cannot be aimed, the one in the first ring cycle after a reset and the one sent right
+behind a gain write. When such a push falls on the last edge that still makes a frame,
+the bench judges only the bits on which the rows of that frame and of the next agree, and
+says so. In our runs this happened once, at 7.3814 ns, to the read after the ring reset,
+where both rows agree.
+
+``model/make_cases.py`` writes ``ramp.hex`` for the run, in nine segments. A segment holds
+its ring writes with their planned frames and, for every candidate apply frame of the timed
+ones, a row per frame with the ``STATUS`` value and the two gains that a read applied in
+that frame returns, taken from the model. Each segment starts from the registers that the
+one before it left. The generator also checks that every aimed read can be made in time,
+at 7.3814 ns and at the grade's 6.7816 ns.
+
+======================================= ===============================================================
+Case                                    Reads of ``ramp_status`` (expected RAMP)
+======================================= ===============================================================
+idle after reset                        ``STATUS`` after the lock, and after the setup has written a
+                                        step to every gain with no target away from its gain (0)
+two ramps while playing                 stem 0 right alone, then stem 7 left, compared with the model
+                                        as in ``crossfade``. The gains, ``STATUS`` with stem 0 alone
+                                        (1), in the frame after stem 0 lands (1), in the frame in which
+                                        stem 7 lands (1) and a few frames later (0)
+landing in muted frames                 the frame after the last move of a ramp that falls onto its
+                                        target (stem 3 right), one that rises onto it (stem 4 right)
+                                        and one whose last step is shorter (stem 2 right) (0)
+step of 0                               stem 4 right held away from its target, with its gain and
+                                        target, ``REFUSED`` set and after writing 0x2F (1), then a
+                                        step write that lets it land
+gain write into a ramp                  a long ramp of stem 6 left stopped by a gain write, with a
+                                        ``STATUS`` read right behind it on the ring, three or four
+                                        frames later (0)
+ring reset in mid-ramp                  ``STATUS`` in the first ring cycle after the reset (1), the
+                                        gain, and the landing of that ramp (0)
+writes in the landing frame             a new target for stem 0 left aimed at the frame in which its
+                                        ramp lands, then the gain on its way to the new target,
+                                        ``STATUS`` (1) and the frame after it lands there (0). A gain
+                                        write aimed at the landing frame of stem 7 right, with a
+                                        ``STATUS`` read right behind it (0) and the gain
+core reset in mid-ramp                  the stems held back, ``STATUS`` in the first ring cycle after
+                                        the reset (0x00) and the gain (0)
+target written before lock              after a gain and a step write (0x00), after the target write
+                                        (0x20), after writing 0x2F (0x20), in the first ring cycle
+                                        after a ring reset (0x20) and the gain (0). After the lock the
+                                        gain, the frame in which the ramp lands (1) and a later one (0)
+``STATUS`` writes                       0x2F with RAMP at 1 and 0x20 with RAMP at 0 while locked, and
+                                        0x2F before the lock with RAMP at 0 and at 1: RAMP stays, and
+                                        bits 3 to 0 are cleared
+``INFO``                                0x21 as the model gives it, and revision 2 in every run
+======================================= ===============================================================
+
+Results
+~~~~~~~
+
+``signoff run --only lock,design,bench`` passes on both configurations. We have not run
+coverage, sign-off's mutant draw or the gate-level simulation on revision 2.
+
+========================= ========== =========================================================
+Configuration             ``clk``    Result
+========================= ========== =========================================================
+``hapuku_dsp_final_r2``   7.3814 ns  PASS, 16 of 16 items, all twelve runs, latency 22 cycles,
+                                     about 10 s of simulation
+``hapuku_dsp_48k_r2``     6.7816 ns  PASS, 16 of 16 items, all twelve runs, latency 22 cycles,
+                                     about 10 s of simulation
+========================= ========== =========================================================
+
+``ramp_status`` takes about 1 s. We also built the probe bench by hand on the final
+revision 2's copy, and ``ramp_status`` passes there with ``+sync_jitter`` seeds 1 to 12.
+In five of them the ring side left the core reset one edge late, and the read in the first
+ring cycle after it was refused with reason 1, as the interface allows. Under the probes'
+delay the bench then sends that read again. The run is not in the extra bench of either
+configuration.
+
+Mutants of revision 2
+~~~~~~~~~~~~~~~~~~~~~
+
+We applied the mutants below by hand, one at a time, to a copy of the final revision 2's
+RTL, and ran all twelve runs with ``+max_errors=200`` so that every failing check shows.
+Every one is caught, and every check that ``ramp_status`` adds fails for at least one of
+them, apart from the refused write to ``INFO`` that it makes to set ``REFUSED``.
+
+================================================== ================================================
+Mutant                                             Caught by
+================================================== ================================================
+RAMP cleared a frame early (a move within one      ``ramp_status``: the frames in which stem 7 left
+step of its target counts as reached)              and the ramp set up before the lock land
+RAMP cleared a frame late (it also holds the       ``ramp_status``: the frames after stem 3 right,
+frame before)                                      stem 4 right, stem 2 right and stem 0 left land
+falling move that lands exactly not reached        ``ramp_status``: the frames after stem 3 right
+                                                   and stem 0 left land
+rising move that lands exactly not reached         all twelve runs, since an idle gain with a step
+                                                   of 0 never counts as reached
+target write does not set RAMP                     ``ramp_status``: the target write before the lock
+stem 7 not collected (RAMP takes the collector     ``ramp_status``: the frame after stem 0 right
+alone)                                             lands and the frame in which stem 7 left lands
+stem 0 not collected                               ``ramp_status``: stem 0 right ramping alone, and
+                                                   stem 0 left after its new target
+right bus not collected                            ``ramp_status``: stem 0 right alone and six reads
+                                                   of muted ramps
+left bus not collected                             ``ramp_status``: the reads of stem 7 left, stem 6
+                                                   left and the ramp after the lock
+collector not restarted at E6                      nine runs, at their ``STATUS`` reads with no ramp
+a step of 0 counts as reached                      ``ramp_status``: the three reads with a step of 0
+a step of 0 copies the gain into the target        ``ramp_status``: the same reads and the target
+                                                   held by the step of 0
+moves in muted frames not collected                ``ramp_status``: nine reads in muted frames
+RAMP never clears                                  ``registers`` and ``ramp_status``, after every
+                                                   landing
+RAMP resets to 1                                   ``ring_rate`` and ``ramp_status``, in reads before
+                                                   the lock
+bit 5 writable                                     ``ramp_status``: the ``STATUS`` writes before the
+                                                   lock
+bit 5 cleared by writing 1                         ``ramp_status``: the write of 0x2F with RAMP set
+                                                   before the lock
+RAMP cleared by the FIFO reset, so by a ring       ``ramp_status``: the ring reset before the lock
+reset too (also in ``hapuku_dsp``)
+a gain write sets RAMP                             ``ramp_status``: the gain and step writes before
+                                                   the lock
+a step write sets RAMP                             the same read
+ramp slots running before the lock                 ``ramp_status``: the gain before the lock and the
+                                                   reads around the lock
+a gain write leaves the target                     eleven runs
+every step one LSB larger                          ``crossfade``, ``ramp_writes``, and in
+                                                   ``ramp_status`` every ramping gain and the
+                                                   matched streams
+no stop at the target                              ``crossfade``, ``ramp_writes``, ``registers`` and
+                                                   ``ramp_status``
+a target write reaching the ramps a frame late     ``ramp_status``: every ramping gain, the matched
+                                                   streams and two landings
+gains kept through a core reset                    ``core_reset``, ``ring_rate`` and ``ramp_status``
+``INFO`` reading 0x11                              all twelve runs
+================================================== ================================================
+
+Once the block is locked, RAMP is loaded again at every E13, so a fault that sets or
+clears it at another edge heals within the frame and no read can see it. A writable bit 5,
+a bit 5 that clears on a write of 1, a RAMP cleared by a ring reset and RAMP set by gain
+or step writes show only before the lock. The first version of the run made those requests
+after the lock alone, and the first three of these mutants survived it.
+
+A read cannot follow a write by less than three frames, since a packet takes ten ring
+words. RAMP falls at E13 of the frame of a gain write, but the run sees that only three or
+four frames later. In the same way the run cannot read RAMP at the end of the frame in
+which a new target meets a landing, and it relies on the gain to show that the move of
+that frame already turned. The frames also rest on the crossing's latency. A change there would
+show first in the ramping gains and the matched streams, and not as a RAMP error.
+
 Figures
 -------
 
