@@ -36,6 +36,25 @@ hapuku_dsp_48k,setup_slack_ns,0.061485
 hapuku_dsp_48k,synth_cells,34410
 hapuku_dsp_48k,timed_endpoints,25617
 hapuku_dsp_48k,wire_length_um,2.0941e+06
+hapuku_dsp_48k_r2,bench_cycles_per_frame,12
+hapuku_dsp_48k_r2,bench_eq_sections,1
+hapuku_dsp_48k_r2,bench_latency_cycles,22
+hapuku_dsp_48k_r2,cell_area_um2,659507
+hapuku_dsp_48k_r2,core_area_um2,1.58044e+06
+hapuku_dsp_48k_r2,die_area_um2,1.637e+06
+hapuku_dsp_48k_r2,excepted_endpoints,803
+hapuku_dsp_48k_r2,exceptions,18
+hapuku_dsp_48k_r2,free_core_utilization_pct,55.6764
+hapuku_dsp_48k_r2,hold_slack_ns,0.053393
+hapuku_dsp_48k_r2,latency_over_bound_cycles,-1
+hapuku_dsp_48k_r2,latency_spread_cycles,0
+hapuku_dsp_48k_r2,max_delays_ns,85.4471
+hapuku_dsp_48k_r2,period_ns,6.7816
+hapuku_dsp_48k_r2,power_mw,36.43
+hapuku_dsp_48k_r2,setup_slack_ns,0.0615
+hapuku_dsp_48k_r2,synth_cells,34058
+hapuku_dsp_48k_r2,timed_endpoints,25629
+hapuku_dsp_48k_r2,wire_length_um,2.09723e+06
 hapuku_dsp_final,bench_cycles_per_frame,12
 hapuku_dsp_final,bench_eq_sections,1
 hapuku_dsp_final,bench_latency_cycles,22
@@ -55,3 +74,22 @@ hapuku_dsp_final,setup_slack_ns,0.296011
 hapuku_dsp_final,synth_cells,33123
 hapuku_dsp_final,timed_endpoints,25617
 hapuku_dsp_final,wire_length_um,2.07429e+06
+hapuku_dsp_final_r2,bench_cycles_per_frame,12
+hapuku_dsp_final_r2,bench_eq_sections,1
+hapuku_dsp_final_r2,bench_latency_cycles,22
+hapuku_dsp_final_r2,cell_area_um2,651341
+hapuku_dsp_final_r2,core_area_um2,1.58044e+06
+hapuku_dsp_final_r2,die_area_um2,1.637e+06
+hapuku_dsp_final_r2,excepted_endpoints,803
+hapuku_dsp_final_r2,exceptions,18
+hapuku_dsp_final_r2,free_core_utilization_pct,54.987
+hapuku_dsp_final_r2,hold_slack_ns,0.057544
+hapuku_dsp_final_r2,latency_over_bound_cycles,-1
+hapuku_dsp_final_r2,latency_spread_cycles,0
+hapuku_dsp_final_r2,max_delays_ns,85.4359
+hapuku_dsp_final_r2,period_ns,7.3814
+hapuku_dsp_final_r2,power_mw,35.5132
+hapuku_dsp_final_r2,setup_slack_ns,0.291418
+hapuku_dsp_final_r2,synth_cells,33307
+hapuku_dsp_final_r2,timed_endpoints,25629
+hapuku_dsp_final_r2,wire_length_um,2.07733e+06
