@@ -8,7 +8,8 @@ and a seventh-order one-bit requantizer to a stereo DSD256 master. The core cloc
 135.4752 MHz (12 cycles per bit), and a 25 MHz register ring loads tables, gains and
 coefficients. The block is flat, one level `hapuku_dsp`, with modes `func` and
 `shift`. A speed grade runs the final revision at 147.456 MHz for the 48 kHz
-family in the same slot.
+family in the same slot. Revision 2 of the final revision and of the grade adds a
+crossfade status bit as a functional ECO on their released layouts.
 
 ![Routed layout](runs/layout_small.png)
 
@@ -63,6 +64,28 @@ only, so it reads eight fewer. The grade's targets are the specification's, with
 | DRC and LVS clean | DRC 0 markers over 862 rules, LVS clean; density rules not run and SRAM insides not checked (notes of the tool) (run 112, a229157) | DRC 0 markers over 862 rules, LVS clean; the same notes (sign-off, run 117, 2a91c32) | DRC 0 markers over 862 rules, LVS clean; the same notes (sign-off, run 127, 34fd6cb) |
 | die, pins and SRAM placement identical in both revisions | frozen check (`make check-frozen`) | frozen check passes: die, 72 pins and 8 SRAMs identical; sign-off's frozen check passes (run 117, 2a91c32) | frozen check passes against the base: die, 72 pins and 8 SRAMs identical; sign-off's frozen check passes (sign-off, run 127, 34fd6cb) |
 
+Revision 2 of the final revision (`hapuku_dsp_final_r2`, 7.3814 ns) and of the
+grade (`hapuku_dsp_48k_r2`, 6.7816 ns) has every target of the revision it
+changes. The figures are from the whole `signoff run --record` on the ECO
+layouts of runs 133 and 134 (run 135, commit f36e76f).
+
+| Target (specification) | Final revision 2 | Grade revision 2 (6.7816 ns) |
+|---|---|---|
+| function: bench passes, bit-exact against the reference model | 12 of 12 runs on the patched copy, among them `ramp_status`, plus the probe bench | 12 of 12 runs at 6.7816 ns with the grade's cases, plus the probe bench |
+| latency, throughput | 22 cycles (bound 23), spread 0, 12 cycles per frame | 22 cycles (bound 23), spread 0, 12 cycles per frame |
+| cells | 33,307 in sign-off's size check of the patched RTL's netlist (no SRAMs) | 34,058 in sign-off's size check (no SRAMs) |
+| coverage 90% of lines and branches | 99.5%, 99.0% | 99.5%, 99.0% |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| equivalence of the layout with the patched RTL | pass; 106 of 14,621 points rest on random cycles | pass; the same note |
+| setup, slow corner | +0.291 ns (mixer) | +0.0615 ns (SRAM 7 read register) |
+| hold at every corner | +0.058 ns (command register to a coefficient shadow register, fast corner); SRAM 4's write enable +0.085 ns | +0.053 ns (SRAM 4 input, fast corner) |
+| transition, fanout, clock pins | 0 pins over, worst 0.681 ns; port skew 0.407 ns; clock pins 82.2 ps | 0 pins over, worst 0.653 ns; port skew 0.282 ns; clock pins 78.9 ps |
+| routed utilization at most 56% | 54.99% (`scripts/utilization.tcl` and sign-off goal) | 55.68% |
+| the ECO: no released cell moved, cells added within the derived bound | 18 added (bound 22), 0 removed, resized or moved; 56 nets rerouted | 12 added (bound 18), 0 removed, resized or moved; 53 nets rerouted |
+| routing clean, antennas, IR drop, power | 0 violations, 0 antenna nets; worst rail 0.103%; 35.5 mW | 0 violations, 0 antenna nets; worst rail 0.120%; 36.4 mW |
+| DRC and LVS clean | 0 markers over 862 rules, LVS clean | 0 markers over 862 rules, LVS clean |
+| outline, pins, pin order, SRAMs, clock tree | sign-off's frozen check against the released final revision passes (the two new flops listed for the clock tree); the project's frozen check against the base passes | the same against the released grade, and against the base |
+
 ## What is closed and what is open
 
 Closed for the base revision: the specification, interface and review tables;
@@ -110,7 +133,28 @@ Release 1.1, in which `make -j2 signoff` rebuilt all three from a clean checkout
 and signed them off (run 131, commit ad300e8). The trial placement, the classes of failing paths and what each change gained are
 in runs 119 to 127.
 
+Closed for revision 2 (runs 133 to 135): the status bit's RTL, model, bench
+run (`ramp_status`), cases and documents in `eco/ramp_status.patch` and `doc/`,
+each new check seen to fail on a mutated RTL (`doc/verification.rst`); the ECO as
+a scripted stage on each released routed database (`make final-r2`, `make
+grade-r2`), which finds the changed registers and the nets to tap by simulation
+of the released and patched netlists, adds ten gates and flops, ties the `INFO`
+term of bit 4 off, places the new cells in free sites with every released cell
+locked, and routes again only the changed nets; the final revision 2's hold
+mended to +0.058 ns; both configurations SIGNOFF PASS in whole `--record` runs
+with every project check and the frozen check against the base passing; their
+views under `views/final_r2` and `views/48k_r2`.
+
 Open:
+- The revisions 2 rest on simulation where no check proves them: the ECO's own
+  net queries and next-state comparison use 16,384 weighted random patterns
+  (sign-off's equivalence check proves the finished layouts), and an earlier
+  pattern set of 4,096 let a wrong place for the bit 5 term through, which the
+  workload on the final netlist caught (run 133).
+- In the `ramp_status` run, a fault of `RAMP` at an edge other than E13 heals
+  within the frame once locked, so such faults are caught only by the requests
+  that the run makes before lock; and no read can follow a write by fewer than
+  three frames over the ring (`doc/verification.rst`).
 - The grade's setup margin is thin, +0.062 ns at the slow corner on SRAM 7's read
   registers (clock to data out 5.19 ns in a 6.78 ns cycle), and its free-core
   utilization is 55.66% against 56%.
@@ -141,7 +185,8 @@ Open:
   and the SRAM's clock branches share only the root, and the extraction reads them
   0.07 and 0.02 ns earlier than the ECO's estimate); the grade's ECO adds delay at
   SRAM inputs below 0.15 ns and ends at +0.053 ns. The final revision is released
-  as it is.
+  as it is; its revision 2 puts a delay cell at that pin (+0.085 ns) and ends at
+  +0.058 ns (run 135).
 - Two mutants survive on the grade as on the final revision (29 of 30, 19 of 20),
   for the same reason.
 
@@ -205,7 +250,8 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage, muta
 the flow through placement, `signoff run --early` on the placed database and the
 project's floorplan check, for the final revision its bench on the patched copy
 and `signoff run --early` on its synthesized netlist, and the same two for the
-speed grade at 6.7816 ns. On a clean clone with an empty HOME it took 6 minutes 21
+speed grade at 6.7816 ns, and the patched bench of both revisions 2 with the
+`ramp_status` run (`signoff run --only lock,design,bench`). On a clean clone with an empty HOME it took 6 minutes 21
 seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
 commit 07fe874 and 9 minutes 8 seconds at fe9dc72 with other runs beside it (9 minutes 45 seconds at f17acc0, before the grade). Other targets:
 
