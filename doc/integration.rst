@@ -294,7 +294,19 @@ which moves the port timing by a few picoseconds at most, since the new cells si
 inside the block behind the command register. The host software reads ``INFO``
 to tell the revisions apart (0x11 for revision 1, 0x21 for revision 2) and may
 poll ``STATUS`` bit 5 instead of the 32 gain and target registers. "Crossfades",
-section Crossfade status, gives the bit's timing.
+section Ramp status (revision 2), gives the bit's timing.
+
+The two new flops are scan flops on chains 1 and 2, which then hold 593 flops each,
+so a tester's patterns for revision 2 need the new chain order:
+
+================ ========================================== ==========================================
+Revision         Chain 1: ``ramp_active`` after             Chain 2: ``ramp_unreached`` after
+================ ========================================== ==========================================
+final revision 2 ``gain_bank[5].gain_word[0].step_word[5]`` ``ramp[1].target_value[16]``
+grade revision 2 ``ramp[1].target_falling``                 ``ramp[1].candidate[18]``
+================ ========================================== ==========================================
+
+Every other chain, and the order of every other flop, is the released one.
 
 Open items
 ----------
