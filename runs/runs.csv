@@ -49,3 +49,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 131b,2026-12-22,ad300e8,sign-off (make -j2 -k signoff),0.296,0.00,0.008,,0,651016,55.0,final revision in the same make; databases byte-identical to run 117's; own checks and frozen check pass; SIGNOFF PASS (33 passed)
 131c,2026-12-22,ad300e8,sign-off (make -j2 -k signoff),0.061,0.00,0.053,,0,659255,55.7,grade in the same make; clock tree to final databases byte-identical to run 127's; own checks and frozen check pass; record check holds every figure; SIGNOFF PASS (33 passed)
 132,2026-12-22,ad300e8,release (signoff run --release),0.061,0.00,0.053,,0,659255,55.7,grade on run 131's layout; SIGNOFF PASS (33 passed); record check holds every figure; release DRC ran the main deck; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
+133,2026-12-22,50fc4fb,functional ECO on the released final revision (make final-r2),0.291,0.00,0.058,,0,651341,55.0,status bit and INFO 2; 18 cells added (10 patch; 2 tap buffers; 2 scan delay cells; 4 hold delay cells); 0 moved; 42 nets routed again; stage 353 s; sign-off without the function group passed but for the unpatched bench's workload (INFO 0x11 expected)
+134,2026-12-22,50fc4fb,functional ECO on the released grade (make grade-r2),0.0615,0.00,0.053,,0,659507,55.7,12 cells added (10 patch; 2 scan delay cells); 0 moved; 30 nets routed again; stage 443 s; sign-off as run 133
+135a,2026-12-22,f36e76f,sign-off (signoff run --record),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 133's layout with the patched bench; SIGNOFF PASS (32 passed); rows in runs/signoff.csv
+135b,2026-12-22,f36e76f,sign-off (signoff run --record),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 134's layout; SIGNOFF PASS (32 passed); rows in runs/signoff.csv
