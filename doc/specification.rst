@@ -804,6 +804,13 @@ most setup slack. A gate copy of the 16 target compares and of the read
 multiplexer slices would have been several hundred cells, against about 290 cells
 that the grade has left below 56%.
 
+The patch itself is ten cells, the two flops and eight gates. A tapped net with
+under 0.5 ns of setup slack takes its tap through a buffer beside its driver, and
+each new flop is followed by a delay cell ahead of the next scan input. The final
+revision 2 adds 18 cells (two tap buffers and four hold delay cells besides those
+twelve) and the grade's revision 2 adds 12, with no released cell moved, removed
+or resized (runs 133 to 135).
+
 The revision 2 model gives ``RAMP`` and ``INFO`` through ``read(address)``, and its
 self-checks cover both ("Crossfades", section Verification). The bench checks
 ``RAMP`` in its own run, ``ramp_status``.

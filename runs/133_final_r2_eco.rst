@@ -50,6 +50,13 @@ The hold floor gave delay cells at SRAM 4's ``A_ADDR[6]``, ``A_REN`` and
     router markers: 0, antenna nets: 0
     run time: 353 s
 
+The method's sweep of dead gates has nothing to remove here. Tying the ``INFO``
+term's input leaves its gate driving bit 4, and the bit 5 term joins a net that
+keeps its driver. A query of the databases for cells whose outputs have no load
+finds the same 246 (the tree builder's dummy loads among them) in the released
+final revision and in revision 2, and 247 in both of the grade's. The stage has
+no sweep step of its own.
+
 ``runs/133_eco.png`` shows the layout around the gates and flops of the patch
 (x 455 to 780 um, y 200 to 306 um), new cells in red; the four hold delay cells
 stand at the SRAM pins further north.

@@ -151,6 +151,9 @@ Open:
   (sign-off's equivalence check proves the finished layouts), and an earlier
   pattern set of 4,096 let a wrong place for the bit 5 term through, which the
   workload on the final netlist caught (run 133).
+- The ECO stage has no sweep of dead gates. This patch leaves none (the
+  released and revision 2 databases hold the same cells without a load, run
+  133), but a patch that did would need one.
 - In the `ramp_status` run, a fault of `RAMP` at an edge other than E13 heals
   within the frame once locked, so such faults are caught only by the requests
   that the run makes before lock; and no read can follow a write by fewer than
