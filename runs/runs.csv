@@ -53,3 +53,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 134,2026-12-22,50fc4fb,functional ECO on the released grade (make grade-r2),0.0615,0.00,0.053,,0,659507,55.7,12 cells added (10 patch; 2 scan delay cells); 0 moved; 30 nets routed again; stage 443 s; sign-off as run 133
 135a,2026-12-22,f36e76f,sign-off (signoff run --record),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 133's layout with the patched bench; SIGNOFF PASS (32 passed); rows in runs/signoff.csv
 135b,2026-12-22,f36e76f,sign-off (signoff run --record),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 134's layout; SIGNOFF PASS (32 passed); rows in runs/signoff.csv
+137a,2026-12-22,848440b,release (signoff run --release),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 133's layout (byte-identical to run 136's); SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
+137b,2026-12-22,848440b,release (signoff run --release),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 134's layout (byte-identical to run 136's); SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
