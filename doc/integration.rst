@@ -288,7 +288,9 @@ Revision 2 of the final revision (``hapuku_dsp_final_r2``) and of the speed grad
 routed database, so nothing changes at the pins: outline, pins, pin order, SRAM
 placement and power grid are those of the released layout, no released cell has
 moved, and the frozen check against the base passes. The chip takes the new
-revision's views from ``views/final_r2`` or ``views/48k_r2``. Their LEF is the
+revision's views from ``views/final_r2`` or ``views/48k_r2``, and
+``doc/pin_order.csv`` serves both, since sign-off's frozen check holds their pins
+and pin order to the released ones. Their LEF is the
 released one's, and their Liberty models carry the timing of the changed layout,
 which moves the port timing by a few picoseconds at most, since the new cells sit
 inside the block behind the command register. The host software reads ``INFO``

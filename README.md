@@ -243,6 +243,31 @@ only; density and fill are left to the chip; mutants survive as listed; the fina
 revision's hold margin is +0.008 ns. Each is described under "What is closed and
 what is open".
 
+## Release 1.2
+
+Release 1.2 adds revision 2 of the final revision and of the grade, each the
+crossfade status bit (`STATUS` bit 5, `RAMP`) and `INFO` at 0x21 as a functional
+ECO on its released routed database. The base, the final revision and the grade
+stay as released. It is the five layouts that commit 091de3d's flow inputs and
+configurations build; the commits after it change only documents and run
+records.
+
+| design | verdict |
+|---|---|
+| final revision 2 (`signoff/hapuku_dsp_final_r2.toml`), `signoff run --release` at 848440b on run 133's layout, byte-identical to run 136's (run 137) | SIGNOFF PASS: 33 passed; not applicable: levels; the record check holds every recorded figure; release DRC ran the kit's main deck only; mutants by the own bench alone 29 of 30 and 18 of 20 |
+| grade revision 2 (`signoff/hapuku_dsp_48k_r2.toml`), `signoff run --release` at 848440b on run 134's layout, byte-identical to run 136's (run 137) | SIGNOFF PASS: 33 passed; not applicable: levels; the same notes |
+| both revisions 2, whole `--record` runs at f36e76f (run 135) | SIGNOFF PASS: 32 passed each; not applicable: levels, record |
+| all five, `make -j2 -k signoff` from a fresh clone of f36e76f with an empty build folder (run 136) | RUN136_VERDICTS |
+
+Open items at Release 1.2, none of them a failed check: the revisions 2 rest on
+weighted random simulation for the ECO's own net queries (sign-off's equivalence
+check proves the layouts); the ECO stage has no sweep step; the grade's setup
+margin stays +0.0615 ns and its utilization 55.68% of 56%; the equivalence check
+leaves 106 of 14,621 compare points to random simulation; the release DRC ran the
+main deck only; density and fill are left to the chip; mutants 31, 94 and 96
+survive in the release count. Each is described under "What is closed and what
+is open".
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is:
@@ -254,8 +279,8 @@ the flow through placement, `signoff run --early` on the placed database and the
 project's floorplan check, for the final revision its bench on the patched copy
 and `signoff run --early` on its synthesized netlist, and the same two for the
 speed grade at 6.7816 ns, and the patched bench of both revisions 2 with the
-`ramp_status` run (`signoff run --only lock,design,bench`). On a clean clone with an empty HOME it took 6 minutes 21
-seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
+`ramp_status` run (`signoff run --only lock,design,bench`). On a clean clone with an empty HOME it took 8 minutes 12
+seconds at commit 091de3d beside run 136's sign-off make, 6 minutes 21 seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
 commit 07fe874 and 9 minutes 8 seconds at fe9dc72 with other runs beside it (9 minutes 45 seconds at f17acc0, before the grade). Other targets:
 
 | target | what it does |
