@@ -53,5 +53,13 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 134,2026-12-22,50fc4fb,functional ECO on the released grade (make grade-r2),0.0615,0.00,0.053,,0,659507,55.7,12 cells added (10 patch; 2 scan delay cells); 0 moved; 30 nets routed again; stage 443 s; sign-off as run 133
 135a,2026-12-22,f36e76f,sign-off (signoff run --record),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 133's layout with the patched bench; SIGNOFF PASS (32 passed); rows in runs/signoff.csv
 135b,2026-12-22,f36e76f,sign-off (signoff run --record),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 134's layout; SIGNOFF PASS (32 passed); rows in runs/signoff.csv
+136,2026-12-22,f36e76f,sign-off (make -j2 -k signoff),,,,,,,,all five from a fresh clone; cut off when the machine was shut down before the base's sign-off ended; final; grade and both revisions 2 had ended SIGNOFF PASS (33 passed) by then; log and build lost; no run time
 137a,2026-12-22,848440b,release (signoff run --release),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 133's layout (byte-identical to run 136's); SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
 137b,2026-12-22,848440b,release (signoff run --release),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 134's layout (byte-identical to run 136's); SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
+138a,2026-12-22,6ca98f7,sign-off (make -j2 -k signoff),0.169,0.00,0.061,,0,613714,51.8,base from a fresh clone on a newly laid machine; databases byte-identical to run 131's; SIGNOFF PASS (30 passed; lock not applicable in the clone); whole make 2 h 21 min 53 s with nothing else running
+138b,2026-12-22,6ca98f7,sign-off (make -j2 -k signoff),0.296,0.00,0.008,,0,651016,55.0,final revision in the same make; databases byte-identical to run 131's; SIGNOFF PASS (32 passed; lock not applicable in the clone)
+138c,2026-12-22,6ca98f7,sign-off (make -j2 -k signoff),0.0615,0.00,0.053,,0,659255,55.7,grade in the same make; databases byte-identical to run 131's; SIGNOFF PASS (32 passed; lock not applicable in the clone)
+138d,2026-12-22,6ca98f7,sign-off (make -j2 -k signoff),0.291,0.00,0.058,,0,651341,55.0,final revision 2 in the same make; frozen check 18 added; 0 removed; 0 moved; 0 resized; 56 nets rerouted; SIGNOFF PASS (32 passed; lock not applicable in the clone)
+138e,2026-12-22,6ca98f7,sign-off (make -j2 -k signoff),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 in the same make; frozen check 12 added; 0 removed; 0 moved; 0 resized; 53 nets rerouted; SIGNOFF PASS (32 passed; lock not applicable in the clone)
+139a,2026-12-22,6ca98f7,release (signoff run --release),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 138's layout; SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
+139b,2026-12-22,6ca98f7,release (signoff run --release),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 138's layout; SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants 29 of 30 and 18 of 20 (survivors 31; 94 and 96)

@@ -28,8 +28,15 @@ PASS (run 130). **Release 1.1** is made at commit ad300e8: `make -j2 signoff` fr
 fresh clone with an empty build folder rebuilt all three layouts (the base's and
 the final revision's byte for byte as in run 117, the grade's as in run 127) and
 ended SIGNOFF PASS for all three in 2 hours 2 minutes (run 131), and `signoff run
---release` on the grade ended SIGNOFF PASS (run 132). See "Release 1.1". The
-base RTL is frozen at commit 7277a1a.
+--release` on the grade ended SIGNOFF PASS (run 132). See "Release 1.1".
+**Release 1.2** is made at commit 6ca98f7: it adds revision 2 of the final
+revision and of the grade (`STATUS` bit 5, `RAMP`, and `INFO` at 0x21), each a
+functional ECO on its released routed database with no cell moved, removed or
+resized (18 and 12 cells added). `make -j2 signoff` from a fresh clone with an
+empty build folder rebuilt all five layouts, the released three byte for byte as
+in run 131, and ended SIGNOFF PASS for all five in 2 hours 22 minutes (run 138),
+and `signoff run --release` on both revisions 2 ended SIGNOFF PASS (run 139).
+See "Release 1.2". The base RTL is frozen at commit 7277a1a.
 
 The outline is fixed for both revisions and the grade: die 1609.92 x 1016.82 um (1,636,999 um2,
 1.583:1) and core 1589.76 x 994.14 um (1,580,444 um2, 1.599:1), with the long side
@@ -143,7 +150,12 @@ term of bit 4 off, places the new cells in free sites with every released cell
 locked, and routes again only the changed nets; the final revision 2's hold
 mended to +0.058 ns; both configurations SIGNOFF PASS in whole `--record` runs
 with every project check and the frozen check against the base passing; their
-views under `views/final_r2` and `views/48k_r2`.
+views under `views/final_r2` and `views/48k_r2`. Release 1.2 (runs 138 and 139,
+commit 6ca98f7): a clean `make -j2 signoff` rebuilt all five and ended SIGNOFF
+PASS for each, the released three byte for byte as in run 131, and `signoff run
+--release` on both revisions 2 ended SIGNOFF PASS. Run 136, an earlier clean
+make, was cut off by the machine's shutdown and gives no base verdict or run
+time.
 
 Open:
 - The revisions 2 rest on simulation where no check proves them: the ECO's own
@@ -248,16 +260,18 @@ what is open".
 Release 1.2 adds revision 2 of the final revision and of the grade, each the
 crossfade status bit (`STATUS` bit 5, `RAMP`) and `INFO` at 0x21 as a functional
 ECO on its released routed database. The base, the final revision and the grade
-stay as released. It is the five layouts that commit 091de3d's flow inputs and
-configurations build; the commits after it change only documents and run
-records.
+stay as released. **Release 1.2 is made at commit 6ca98f7**, whose flow inputs
+and configurations are those of commit 091de3d; the commits between change only
+documents and run records.
 
 | design | verdict |
 |---|---|
-| final revision 2 (`signoff/hapuku_dsp_final_r2.toml`), `signoff run --release` at 848440b on run 133's layout, byte-identical to run 136's (run 137) | SIGNOFF PASS: 33 passed; not applicable: levels; the record check holds every recorded figure; release DRC ran the kit's main deck only; mutants by the own bench alone 29 of 30 and 18 of 20 |
-| grade revision 2 (`signoff/hapuku_dsp_48k_r2.toml`), `signoff run --release` at 848440b on run 134's layout, byte-identical to run 136's (run 137) | SIGNOFF PASS: 33 passed; not applicable: levels; the same notes |
+| all five, `make -j2 -k signoff` from a fresh clone of 6ca98f7 with an empty build folder, on a newly laid machine, nothing else running (run 138) | base SIGNOFF PASS (30 passed; not applicable: lock, frozen, levels, faults), final SIGNOFF PASS, grade SIGNOFF PASS, final revision 2 SIGNOFF PASS, grade revision 2 SIGNOFF PASS (32 passed each; not applicable: lock, levels); the lock check does not apply in a clone that lies away from the lock's source, and `signoff lock` in the working checkout at 6ca98f7 ended LOCK PASS; every project check and the four frozen checks pass; the base's, final revision's and grade's databases byte-identical to run 131's at every stage; revisions 2: 18 and 12 cells added, 0 removed, 0 moved, 0 resized; 2 hours 21 minutes 53 seconds, exit 0 |
+| final revision 2 (`signoff/hapuku_dsp_final_r2.toml`), `signoff run --release` at 6ca98f7 on run 138's layout (run 139) | SIGNOFF PASS: 33 passed; not applicable: levels; the record check holds every recorded figure; release DRC ran the kit's main deck only; mutants by the own bench alone 29 of 30 and 18 of 20 |
+| grade revision 2 (`signoff/hapuku_dsp_48k_r2.toml`), `signoff run --release` at 6ca98f7 on run 138's layout (run 139) | SIGNOFF PASS: 33 passed; not applicable: levels; the same notes |
+| both revisions 2, `signoff run --release` at 848440b on the layouts of runs 133 and 134 (run 137) | SIGNOFF PASS: 33 passed each; the same notes |
 | both revisions 2, whole `--record` runs at f36e76f (run 135) | SIGNOFF PASS: 32 passed each; not applicable: levels, record |
-| all five, `make -j2 -k signoff` from a fresh clone of f36e76f with an empty build folder (run 136) | RUN136_VERDICTS |
+| all five, `make -j2 -k signoff` from a fresh clone of f36e76f (run 136) | cut off when the machine was shut down, before the base's sign-off ended: the other four had ended SIGNOFF PASS (33 passed each); its log and build folder were lost, so it gives no run time and no verdict for the base |
 
 Open items at Release 1.2, none of them a failed check: the revisions 2 rest on
 weighted random simulation for the ECO's own net queries (sign-off's equivalence
@@ -279,8 +293,8 @@ the flow through placement, `signoff run --early` on the placed database and the
 project's floorplan check, for the final revision its bench on the patched copy
 and `signoff run --early` on its synthesized netlist, and the same two for the
 speed grade at 6.7816 ns, and the patched bench of both revisions 2 with the
-`ramp_status` run (`signoff run --only lock,design,bench`). On a clean clone with an empty HOME it took 8 minutes 12
-seconds at commit 091de3d beside run 136's sign-off make, 6 minutes 21 seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
+`ramp_status` run (`signoff run --only lock,design,bench`). On a clean clone with an empty HOME it took 4 minutes 58
+seconds at commit 6ca98f7 on a newly laid machine with nothing else running, 8 minutes 12 seconds at commit 091de3d beside run 136's sign-off make, 6 minutes 21 seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
 commit 07fe874 and 9 minutes 8 seconds at fe9dc72 with other runs beside it (9 minutes 45 seconds at f17acc0, before the grade). Other targets:
 
 | target | what it does |
