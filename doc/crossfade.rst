@@ -11,18 +11,20 @@ the final revision from it in a copy of the sources.
 Registers
 ---------
 
-============= ================== ====== ======== ==================================================
-Address       Register           Access Reset    Contents
-============= ================== ====== ======== ==================================================
-0x810 + 2s+b  ``GAIN``           RW     0x0      gain of stem s onto bus b, 18-bit two's
-                                                 complement, 1.0 = 0x10000. Reads give the gain
-                                                 in use, which moves while a ramp runs
-0x820 + 2s+b  ``XFADE_TARGET``   RW     0x0      target of the gain, same format as ``GAIN``
-0x830 + 2s+b  ``XFADE_STEP``     RW     0x0      step in gain LSBs per frame, 8 bits unsigned;
-                                                 0 holds the gain where it is
-0x801 bit 5   ``STATUS.RAMP``    R      0        revision 2 only: 1 while a gain may still differ
-                                                 from its target (Ramp status below)
-============= ================== ====== ======== ==================================================
+============= ======================= ====== ======== ==================================================
+Address       Register                Access Reset    Contents
+============= ======================= ====== ======== ==================================================
+0x810 + 2s+b  ``GAIN``                RW     0x0      gain of stem s onto bus b, 18-bit two's
+                                                      complement, 1.0 = 0x10000. Reads give the gain
+                                                      in use, which moves while a ramp runs
+0x820 + 2s+b  ``XFADE_TARGET``        RW     0x0      target of the gain, same format as ``GAIN``
+0x830 + 2s+b  ``XFADE_STEP``          RW     0x0      step in gain LSBs per frame, 8 bits unsigned;
+                                                      0 holds the gain where it is
+0x801 bit 5   ``STATUS.RAMP``         R      0        revisions 2 and 3 only: 1 while a gain may still
+                                                      differ from its target (Ramp status below)
+0x801 bit 6   ``STATUS.RAMP_DONE``    R/W1C  0        revision 3 only: set when RAMP falls, cleared by
+                                                      writing 1 (Ramp end flag below)
+============= ======================= ====== ======== ==================================================
 
 ``INFO`` reads 0x11 in the final revision (revision 1, one EQ section). The crossfade
 addresses are no longer refused.
@@ -33,6 +35,12 @@ Revision 2 of the final revision and of the speed grade (``hapuku_dsp_final_r2``
 latency, the frame timing or another register. Its RTL is a second patch,
 ``eco/ramp_status.patch``, which ``scripts/r2_apply.sh`` applies on top of this one in a copy
 of the sources, and it goes into each released layout as an ECO.
+
+Revision 3 of the final revision (``hapuku_dsp_final_r3``) adds the sticky RAMP_DONE flag
+in ``STATUS`` bit 6 on top of revision 2, and its ``INFO`` reads 0x31 (revision 3, one EQ
+section). It is a metal-only change built from spare cells, so its RTL change is one flop
+and a few gates. The third patch, ``eco/ramp_done.patch``, holds it, and
+``scripts/r3_apply.sh`` applies it after the other two.
 
 Ramp law
 --------
@@ -203,6 +211,82 @@ ring reset alone in mid-ramp          The core keeps running, so the ramps go on
                                       then its ramp runs and RAMP shows it.
 ===================================== ==============================================================
 
+Ramp end flag (revision 3)
+--------------------------
+
+A read of RAMP at 0 says that no ramp runs, but not that the ramp the host asked for has
+run. A target write may have been refused, or its status lost with its packet in a ring
+reset, and RAMP then reads 0 just as it does after a landing. RAMP_DONE, ``STATUS`` bit 6,
+records that a ramp has ended since the host last cleared it.
+
+The flag is set at the edge at which RAMP goes from 1 to 0, whatever ended the last ramp: a
+landing, or a ``GAIN`` write that stopped it. It stays set until the host writes 1 to bit 6.
+A write of 0 to bit 6 leaves it alone, so the host can clear bits 3 to 0 as before. A core
+reset clears it, and a ring reset does not reach it. A target equal to its gain counts as a
+ramp of no moves, since RAMP rises at its E4 and falls at E13 of the same frame.
+
+A host that wants to know whether a fade has run clears the flag before it starts the fade:
+
+=================================== ========== ===============================================
+Host step                           ``STATUS`` Meaning
+=================================== ========== ===============================================
+write 0x40 to ``STATUS``            0x10       locked, flag cleared
+write the step, then the target     0x30       the ramp runs (LOCKED and RAMP)
+poll after the fade                 0x50       the ramp has ended (LOCKED and RAMP_DONE)
+poll after the fade                 0x10       the target write never took effect
+=================================== ========== ===============================================
+
+The flag is one flop, ``ramp_done`` in ``core_regs``. It is set when RAMP's register is 1
+and its next state is 0, so it needs no decode of the landing or of the gain write. The
+RTL keeps RAMP's own block as revision 2 has it and forms the next state beside it
+(``ramp_active_next``), so that the metal change leaves the released flop and its gates
+alone.
+
+====================================== =====================================================
+Edge                                   RAMP_DONE after the edge
+====================================== =====================================================
+E13 at which RAMP falls                1
+E4 of an accepted ``STATUS`` write     0 if bit 6 of the written data is 1, else unchanged
+core reset                             0
+ring reset                             unchanged
+====================================== =====================================================
+
+Before lock there is no E13, so RAMP cannot fall there and the flag is not set. A target
+written before lock sets RAMP, and the flag follows at the E13 after the lock at which its
+ramp lands.
+
+The next state is written as a different expression from the flop's own load. Our first
+version wrote it the same way, and synthesis merged the two and turned ``ramp_active``
+into a flop without an enable, under another name. As written now, the project's
+synthesis script keeps every flop of revision 2 under its name and adds
+``registers.ramp_done``. Before technology mapping the netlist differs from revision 2's
+by that flop and ten generic gates. ABC then maps the whole netlist afresh, to 33,145
+cells against revision 2's 33,315, so the two mapped netlists cannot be compared cell by
+cell.
+
+Where requests meet the flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== =====================================================
+Case                                   Outcome (revision 3)
+====================================== =====================================================
+clear and landing at the same edge     This cannot happen. RAMP falls only at E13 (phase 1)
+                                       and a ``STATUS`` write is applied at E4 (phase 4).
+                                       The RTL still lets the set win, as an overload event
+                                       wins over its clear.
+clear applied in the landing frame     The clear comes at E4, nine cycles before RAMP falls
+                                       at E13, so the flag reads 1 afterwards.
+clear applied in the next frame        The flag was set at E13 of the landing frame, three
+                                       cycles before this E4, so the clear takes effect and
+                                       the flag reads 0.
+``GAIN`` write stops the last ramp     RAMP falls at the next E13 and sets the flag.
+``GAIN`` write stops one of two ramps  RAMP stays 1, and the flag waits for the other ramp.
+core reset alone in mid-ramp           The flag reads 0 with RAMP from the first read after
+                                       the reset.
+ring reset alone                       The flag keeps its value, and a read in the first ring
+                                       cycle after the reset sees it.
+====================================== =====================================================
+
 Trial synthesis
 ---------------
 
@@ -275,3 +359,8 @@ before the lock and around both resets, and it aims its reads at the frames in w
 change. The older runs now judge RAMP in every ``STATUS`` read. All twelve runs pass on both
 revision 2 copies through the sign-off bench check, and the testbench document (Revision 2)
 gives the run and the mutants that it catches.
+
+Revision 3 adds the run ``ramp_done``, which takes its own core reset and follows
+``ramp_status`` in the same simulation, because the sign-off bench check takes twelve runs
+at most. The older runs now judge RAMP_DONE in every ``STATUS`` read made while no ramp
+runs. The testbench document (Revision 3) gives the cases and the mutants.

@@ -273,3 +273,63 @@ from the review of the release plan, each as it stood before the fix.
        reset and scan enable nets that have fewer than eight sinks, and the
        new flops are listed under ``except`` for the clock tree.
      - Sign-off's frozen figures and the fanout check (runs 133 and 134)
+
+Revision 3: ramp end flag
+-------------------------
+
+DR22 and DR23 are cases met while the flag was worked into the RTL and the bench. DR24
+works a host's sequence through the change, which is the reason for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR22
+     - The rule that a set of ``RAMP_DONE`` wins over a clear at the same edge
+       cannot be tested. ``RAMP`` falls only at E13 (phase 1) and a ring write
+       is applied at E4 (phase 4), so no clear can meet a landing, and a
+       mutant in which the clear wins changes no output.
+     - low
+     - The RTL keeps the set winning, as for the overload flags, and the
+       crossfade and interface documents state that the case cannot happen.
+       The bench brackets the edge instead with clears aimed at E4 of the
+       landing frame and of the frame after it.
+     - ``ramp_done``: the clear in the landing frame of stem 6 right leaves
+       the flag set (0x50), and the clear in the frame after the landing of
+       stem 1 left clears it (0x10). The clear-wins mutant passes every run
+       (Testbench, Revision 3)
+   * - DR23
+     - The older checks expected bit 6 at 0. Revision 2's ``check_status``
+       judges every bit above 5 as zero, and the model's own check compared
+       the raised bits of ``STATUS`` with 0x20. Once any ramp has ended the
+       flag reads 1, so the ``registers`` run, whose target writes equal their
+       gains, and the model's check would fail on a correct RTL.
+     - medium
+     - ``RAMP_DONE`` is modelled in both. The bench's register model counts a
+       target write as a ramp that will end and a clear while no ramp runs,
+       and ``check_status`` and the random ``STATUS`` reads of ``registers``
+       judge bit 6 from it. The model sets and clears the flag, and its check
+       expects 0x60.
+     - every run of the patched bench passes on the patched RTL (sign-off
+       bench check, 16 of 16 items)
+   * - DR24
+     - A host fades stem 3 left with ``XFADE_STEP`` 0x836 = 0x50 and
+       ``XFADE_TARGET`` 0x826 = 0x960 (30 moves), and a ring reset cuts the
+       target write's packet after word 2. The write may have been applied,
+       but its status is lost. Some frames later revision 2 reads ``STATUS``
+       = 0x10 both when the ramp has landed and when the write never reached
+       the core, so the host cannot tell a finished fade from one that never
+       started.
+     - medium
+     - ``RAMP_DONE``. The host writes 0x40 to ``STATUS`` before the fade. After
+       the ring reset 0x30 means that the ramp runs, 0x50 that it has ended
+       (``GAIN`` 0x816 then reads 0x960), and 0x10 that the write never took
+       effect and must be sent again.
+     - ``ramp_done``: the landing from a cleared flag (0x30, then 0x50), and
+       a ring reset in mid-ramp with the flag set, read in the first ring
+       cycle after it (0x70)

@@ -184,11 +184,14 @@ Address       Register              Access Reset    Contents
 0x801         ``STATUS``            R/W1C  0x0      bit 0 OVL_LEFT, bit 1 OVL_RIGHT, bit 2 FRAME_ERR,
                                                     bit 3 REFUSED (write 1 to clear); bit 4 LOCKED
                                                     (read only); bit 5 RAMP (read only, revision 2
-                                                    of the final revision and of the grade)
+                                                    of the final revision and of the grade, and
+                                                    revision 3); bit 6 RAMP_DONE (write 1 to clear,
+                                                    revision 3 of the final revision)
 0x802         ``EQ_COMMIT``         RW     0x0      write bit j = 1 to commit section j; reads give
                                                     the commits not yet done
 0x803         ``INFO``              R      0x1      bits [3:0] EQ sections per bus, bits [7:4]
-                                                    revision (0 base, 1 final, 2 its revision 2)
+                                                    revision (0 base, 1 final, 2 and 3 its
+                                                    revisions 2 and 3)
 0x810 + 2s+b  ``GAIN``              RW     0x0      gain of stem s onto bus b (0 left, 1 right),
                                                     18-bit two's complement, 1.0 = 0x10000
 0x820 + 2s+b  ``XFADE_TARGET``      --              reserved: refused (4) in the base revision; the
@@ -201,9 +204,11 @@ Address       Register              Access Reset    Contents
                                                     (4 bits); other c refused (4)
 ============= ===================== ====== ======== =================================================
 
-The crossfade document gives the final revision's registers and ramp law, and the RAMP
-bit of its revision 2. RAMP never reads 0 while a gain differs from its crossfade target,
-and it reads 0 from the frame after the one in which the last gain lands. Reads of
+The crossfade document gives the final revision's registers and ramp law, the RAMP
+bit of its revision 2 and the RAMP_DONE flag of its revision 3. RAMP never reads 0 while a
+gain differs from its crossfade target, and it reads 0 from the frame after the one in
+which the last gain lands. RAMP_DONE is set at the edge at which RAMP falls and stays set
+until a write of 1 to bit 6. ``INFO`` reads 0x31 in revision 3. Reads of
 ``EQ_COEF`` return the shadow set. The reset value of both the shadow and
 the active set is the pass-through section: B0 = 0x100_0000, all others zero.
 Status flags are sticky. ``OVL_LEFT`` and ``OVL_RIGHT`` are set by any clipped
@@ -260,4 +265,14 @@ core reset alone in mid-ramp         revision 2: RAMP reads 0 with the gains and
                                      cleared, from the first read after the reset
 ring reset alone in mid-ramp         revision 2: the ramps and RAMP go on, and the first read
                                      after the reset sees RAMP as the ramps give it
+RAMP falls and RAMP_DONE is cleared  revision 3: cannot happen, since RAMP falls only at
+at the same edge                     phase 1 and a ``STATUS`` write is applied at phase 4.
+                                     The set would win, as for the overload flags
+RAMP_DONE clear in the landing frame revision 3: applied at E4, before RAMP falls at E13, so
+                                     the flag reads 1 afterwards. A clear applied in the next
+                                     frame clears it
+``GAIN`` write stops the last ramp   revision 3: RAMP falls at the next E13 and sets RAMP_DONE
+core reset alone                     revision 3: RAMP_DONE reads 0 from the first read after
+                                     the reset
+ring reset alone                     revision 3: RAMP_DONE keeps its value
 ==================================== ==========================================================

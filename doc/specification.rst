@@ -819,6 +819,40 @@ The round also gives the final revision's thinnest hold endpoints a delay cell,
 so that no fast-corner hold endpoint is within 30 ps of zero (the released final
 revision has +8 ps at SRAM 4's write enable).
 
+Revision 3: ramp end flag
+-------------------------
+
+Revision 3 of the final revision (``hapuku_dsp_final_r3``, 135.4752 MHz) adds a sticky
+flag, ``RAMP_DONE`` in bit 6 of ``STATUS``, to revision 2, and ``INFO`` reads 0x31
+(revision 3, one EQ section). Nothing else changes: no pin, no latency, and no other
+register or bit.
+
+``RAMP`` at 0 cannot tell a ramp that has ended from a target write that never took
+effect. Such a write may have been refused, or its status may have been lost with its
+packet in a ring reset. ``RAMP_DONE`` records that a ramp has ended since the host last
+cleared it.
+
+``RAMP_DONE`` is set at the edge at which ``RAMP`` goes from 1 to 0, whatever ends the
+last ramp (a landing, or a ``GAIN`` write that stops it). It is cleared by writing 1 to
+bit 6, like bits 0 to 3, and a write of 0 leaves it alone. A set wins over a clear at the
+same edge, as an overload does, although the two never meet, because ``RAMP`` falls only
+at E13 and a ring write is applied at E4. A core reset clears the flag, and a ring reset
+alone keeps it. Its reset value is 0.
+
+The change is made in metal from spare cells in the layout of revision 2, so the RTL
+change is kept to one flop (``ramp_done`` in ``core_regs``), its set and clear terms, its
+term in the ``STATUS`` read multiplexer and the new ``INFO`` constant. The flop is set
+from ``RAMP``'s register and its next state, and cleared by the ``STATUS`` write decode
+with bit 6 of the write data. The patch ``eco/ramp_done.patch`` holds it on top of the
+other two. The model gives ``RAMP_DONE`` through ``read(address)`` and clears it through
+``write(address, value)``, and the bench checks it in its run ``ramp_done``.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+*Left for the layout ECO's record: one sentence naming the spare cells that the change
+uses.*
+
 Reference model
 ---------------
 

@@ -439,6 +439,150 @@ which a new target meets a landing, and it relies on the gain to show that the m
 that frame already turned. The frames also rest on the crossing's latency. A change there would
 show first in the ramping gains and the matched streams, and not as a RAMP error.
 
+Revision 3: ramp end flag
+-------------------------
+
+Revision 3 of the final revision (``hapuku_dsp_final_r3``) adds RAMP_DONE in ``STATUS``
+bit 6 and revision 3 in ``INFO`` (crossfade document, Ramp end flag). Its patch,
+``eco/ramp_done.patch``, changes the bench, the model and the case generator along with
+the RTL, on top of revision 2's patch.
+
+The older checks now expect the flag. ``check_info`` expects revision 3, and the
+bench's register model keeps a RAMP_DONE bit of its own. A target write counts as a ramp
+that will end and sets it, a write of 1 to bit 6 clears it while every target equals its
+gain, and a core reset clears it. ``check_status`` judges bit 6 against that bit whenever
+it judges RAMP, and leaves both out with a note otherwise. The ``registers`` run enters
+its target writes and its random ``STATUS`` writes through the register model, and its
+random ``STATUS`` reads expect the flag. Every bit above 6 is still judged as 0. In the
+model, every frame's ramp step sets RAMP_DONE when RAMP falls, ``write()`` takes a
+``STATUS`` write and clears the flag for bit 6, and ``read()`` returns it with RAMP. The
+rows of ``ramp_status`` therefore carry the flag as well.
+
+The new run
+~~~~~~~~~~~
+
+The bench has a new run, ``ramp_done``. Sign-off's bench check takes twelve runs at
+most, so the new run joins the twelfth. The design description lists ``+test=ramp_status
++then=ramp_done``, and after ``ramp_status`` ends the bench reads the case files of
+``ramp_done``, moves the watchdog on by that case's time and starts it in the same
+simulation. ``+test=ramp_done`` alone runs it after the usual bring-up. The run begins
+with a core reset of its own, with the stems held back, and counts its frames from the
+lock that follows, so it behaves the same either way. It is muted throughout.
+
+``ramp.hex`` of ``ramp_done`` holds seven ramp segments in the format of ``ramp_status``,
+with frames counted from that lock. Its rows come from the model, started from a core
+reset. Two of the segments aim a ``STATUS`` write of 0x40 at a frame worked out from the
+apply frame of their target write, and only the candidates with equal digits can occur
+there. The generator checks that every read and every aimed clear can reach its frame,
+that the gain write meets a running ramp with the flag clear, and that the last ramp
+still runs at the core reset. Each of these checks stopped the generator when we changed
+a ramp's length, a clear's frame or the clear before a landing by hand.
+
+=========================================== ==================================================== ==========
+Case                                        Reads of ``ramp_done``                               Expected
+=========================================== ==================================================== ==========
+idle after a core reset                     the first ring cycle after it                        0x00
+``INFO``                                    as the model gives it                                0x31
+target written before lock                  after the target write, stem 3 left (RAMP only)      0x20
+landing after the lock                      while the ramp runs, in its landing frame            0x30
+                                            a few frames later                                   0x50
+W1C of the other bits                       after a refused write to ``INFO``                    0x58
+                                            after writing 0xFFFFFFBF                             0x50
+W1C of bit 6                                after writing 0x40                                   0x10
+landing from a cleared flag                 while stem 7 left ramps                              0x30
+                                            in the frame after it lands                          0x50
+a later ramp                                while stem 5 left ramps, the frame after it lands    0x70, 0x50
+                                            and once more                                        0x50
+clear aimed at E4 of the landing frame      right behind the clear, stem 6 right                 0x50
+clear aimed at E4 of the next frame         right behind the clear, stem 1 left, and once more   0x10
+gain write stops the last ramp              while stem 5 right ramps                             0x30
+                                            right behind the gain write, and later               0x50
+ring reset alone in mid-ramp                while stem 2 left ramps, and in the first ring       0x70
+                                            cycle after the ring reset
+core reset alone in mid-ramp                the first ring cycle after it, and before the lock   0x00
+                                            after the lock                                       0x10
+=========================================== ==================================================== ==========
+
+Reads aimed at a frame, and reads that follow a write, are judged against the model's row
+for the frame in which the core applied them, as in ``ramp_status``. The others are
+judged against the constants above, at times when no ramp runs.
+
+Results of revision 3
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only design,bench -j 2``, with a temporary configuration that names the
+copy written by ``scripts/r3_apply.sh``, passes. We have not run coverage, sign-off's
+mutant draw or the gate-level simulation on revision 3.
+
+=========================================== ========== =============================================
+Run                                         ``clk``    Result
+=========================================== ========== =============================================
+sign-off design and bench checks            7.3814 ns  design 14 of 14 items (12 runs, at most 12),
+                                                       bench 16 of 16 items, all twelve runs pass,
+                                                       latency 22 cycles
+``ramp_status`` followed by ``ramp_done``   7.3814 ns  BENCH PASS, 1.15 ms simulated, about 2 s
+``ramp_done`` and ``ramp_status`` alone     7.3814 ns  BENCH PASS each, ``ramp_done`` in 57 us
+                                                       simulated
+probe build, ``ramp_done`` alone            7.3814 ns  BENCH PASS with ``+sync_jitter`` 0 to 12. In
+                                                       nine seeds a read in the first ring cycle
+                                                       after a core reset was refused with reason
+                                                       1 and sent again
+probe build, ``registers``, and             7.3814 ns  BENCH PASS
+``ring_rate`` with seed 3
+the grade made from the revision 3 copy     6.7816 ns  BENCH PASS for the joined run, ``ramp_done``
+(``scripts/grade_apply.sh``)                           alone and ``registers``. No other run was
+                                                       made
+=========================================== ========== =============================================
+
+Mutants of revision 3
+~~~~~~~~~~~~~~~~~~~~~
+
+We applied the mutants below by hand, one at a time, to a copy of the revision 3 RTL, and
+ran the twelve runs of the design description and ``ramp_done`` alone with
+``+max_errors=200``. Every check that ``ramp_done`` adds failed for at least one of them,
+apart from the outcomes of its writes and the refused write to ``INFO`` that sets
+``REFUSED``.
+
+================================================== ================================================
+Mutant                                             Caught by
+================================================== ================================================
+RAMP_DONE never set                                ``registers``, ``ramp_status`` and
+                                                   ``ramp_done``: every read that expects the flag
+RAMP_DONE set when RAMP rises                      ``ramp_status``, and in ``ramp_done`` the target
+                                                   write before the lock, the reads after the lock
+                                                   and after a clear while a ramp runs, and the
+                                                   clear in the landing frame
+RAMP_DONE set at every E13 with RAMP at 0          all twelve runs, at the ``STATUS`` read after
+                                                   the lock; in ``ramp_done`` the read after the
+                                                   clear and the clear in the next frame
+RAMP_DONE set a frame late (at the next E13)       ``ramp_done``: the frame after stem 7 left lands,
+                                                   the clear in the frame after stem 1 left lands
+cleared by any ``STATUS`` write                    ``registers``, ``ramp_status``, and in
+                                                   ``ramp_done`` the write of 0xFFFFFFBF
+never cleared                                      ``registers``, and in ``ramp_done`` the write of
+                                                   0x40 and the clear in the frame after a landing
+cleared by bit 5 of the data in place of bit 6     ``registers``, ``ramp_status``, and in
+                                                   ``ramp_done`` the write of 0xFFFFFFBF and the
+                                                   clear in the frame after a landing
+cleared by a target write                          ``ramp_status``, and in ``ramp_done`` the reads
+                                                   while a later ramp runs
+cleared by a ``STATUS`` read                       ``ramp_status`` and ``ramp_done``: every read
+                                                   after the first with the flag set
+reset value 1                                      all twelve runs, at the reads after reset; in
+                                                   ``ramp_done`` the reads after both core resets
+bit 6 of the ``STATUS`` read multiplexer at 0      as RAMP_DONE never set
+cleared by the FIFO reset, so by a ring reset too  ``ramp_status`` and ``ramp_done``: the reads in
+(also in ``hapuku_dsp``)                           the first ring cycle after a ring reset
+``INFO`` reading 0x21                              all twelve runs
+the clear wins over the set                        no run: no output changes (design review, DR22)
+================================================== ================================================
+
+A clear and a landing never meet, because RAMP falls at E13 (phase 1) and a ``STATUS``
+write is applied at E4 (phase 4). The run brackets that edge instead. A clear applied at E4
+of the landing frame must leave the flag set, so a flag set by an earlier edge of the ramp
+would be cleared and fail there. A clear applied at E4 of the next frame must clear it, so
+a flag set three or more cycles after E13 would survive it and fail there.
+
 Figures
 -------
 
