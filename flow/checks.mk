@@ -31,9 +31,13 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/place/$(DESIGN).v $(BUILD)/scan/
 
 checks: check-floorplan check-x check-scan check-utilization check-clocks
 
+# flops that must each be found on a clk chain, by instance name
+SCAN_REQUIRED_FLOPS ?=
+
 check-floorplan:
 	mkdir -p $(CHECKS)
 	DATABASE=$(PLACE_DB) UTILIZATION_MIN=$(PLACE_UTILIZATION_MIN) UTILIZATION_MAX=$(PLACE_UTILIZATION_MAX) \
+	  SCAN_REQUIRED_FLOPS='$(SCAN_REQUIRED_FLOPS)' \
 	  $(CHECK_OPENROAD) -log $(CHECKS)/check_floorplan.log scripts/check_floorplan.tcl
 
 check-x:

@@ -529,9 +529,65 @@ if {[llength $core_lengths] == 7} {
 } else {
   result 0 scan_balance "only [llength $core_lengths] of the seven clk chains could be traced"
 }
-set missing [expr {[llength $flops] - [dict size $chained]}]
-result [expr {$missing == 0 && [llength $plain_flops] == 0}] scan_coverage \
-  "[dict size $chained] of [llength $flops] scan flops on chains, [llength $plain_flops] flops without scan"
+
+# Spare flops
+# A spare flop may stay off the chains only while a tie cell holds its clock.
+# One whose clock is wired, or left open, is in use and is judged like any
+# other flop.
+proc clock_tied {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  lassign [net_driver $net] kind driver
+  return [expr {$kind eq "pin" && [regexp {^sg13g2_tie(lo|hi)$} [[[$driver getInst] getMaster] getName]]}]
+}
+set spares {}
+set missing {}
+foreach flop $flops {
+  if {[dict exists $chained $flop]} {
+    continue
+  }
+  if {[string match spare_* [$flop getName]] && [clock_tied $flop]} {
+    lappend spares $flop
+  } else {
+    lappend missing [$flop getName]
+  }
+}
+set unscanned {}
+foreach flop $plain_flops {
+  if {[string match spare_* [$flop getName]] && [clock_tied $flop]} {
+    lappend spares $flop
+  } else {
+    lappend unscanned [$flop getName]
+  }
+}
+set coverage "[dict size $chained] of [llength $flops] scan flops on chains, [llength $unscanned] flops without scan"
+if {[llength $spares] > 0} {
+  append coverage ", [llength $spares] spare flops tied outside the chains"
+}
+if {[llength $missing] > 0} {
+  append coverage "; off the chains: [join [lrange $missing 0 4] {, }]"
+}
+if {[llength $unscanned] > 0} {
+  append coverage "; without scan: [join [lrange $unscanned 0 4] {, }]"
+}
+result [expr {[llength $missing] == 0 && [llength $unscanned] == 0}] scan_coverage $coverage
+
+# Flops named for the chains
+set required [expr {[info exists ::env(SCAN_REQUIRED_FLOPS)] ? $::env(SCAN_REQUIRED_FLOPS) : ""}]
+foreach name [regexp -all -inline {\S+} $required] {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    result 0 scan_required "no instance $name"
+  } elseif {![dict exists $chained $flop]} {
+    result 0 scan_required "$name is on no chain"
+  } elseif {[dict get $chained $flop] > 6} {
+    result 0 scan_required "$name on chain [dict get $chained $flop], which is not a clk chain"
+  } else {
+    result 1 scan_required "$name on chain [dict get $chained $flop]"
+  }
+}
 
 # Routing layers
 # Signals stay on Metal1 to Metal5, the supply straps on Metal5 and TopMetal1
