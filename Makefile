@@ -90,4 +90,6 @@ clean:
 -include flow/48k.mk
 -include flow/views.mk
 -include flow/r2.mk
+-include flow/spares.mk
+-include flow/r3.mk
 include flow/ci.mk

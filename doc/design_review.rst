@@ -333,3 +333,62 @@ works a host's sequence through the change, which is the reason for it.
      - ``ramp_done``: the landing from a cleared flag (0x30, then 0x50), and
        a ring reset in mid-ramp with the flag set, read in the first ring
        cycle after it (0x70)
+
+Release 1.3: spare cells and the metal-only change
+--------------------------------------------------
+
+DR25 to DR27 came from the review of the release plan for the spare cells and
+the metal-only change, each as it stood before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR25
+     - The used spare flop could be clocked wrongly and left out of scan. Near
+       the core registers most leaves with fewer than eight sinks sit behind
+       clock gates that open only on a write, so a flop there never sees the
+       E13 edge at which ``RAMP`` falls. A reset leaf already at eight sinks
+       would go to nine, which a metal change cannot buffer. A check that
+       exempts every ``spare_*`` flop from the chains also passes when the used
+       flop is not stitched.
+     - high
+     - The flop takes the nearest ungated leaf of the register tree with fewer
+       than eight sinks, found by query, and reset and scan enable nets with
+       fewer than eight sinks. Only spare flops whose clock is still tied may
+       stay off the chains, and the used flop is named in the scan targets
+       check and required on a clk chain.
+     - Equivalence and the fanout check at sign-off; the scan targets check,
+       seen to fail with a flop unstitched and with a required flop off its
+       chain; the scan shift through all eight chains
+   * - DR26
+     - The stock metal-only reroute cannot hold Metal5, and it moves more than
+       the changed nets: the router also moves neighbours and clock trunks
+       (run 133 rerouted 42 nets by its own count, 56 by the frozen check). A
+       moved clock trunk shifts hold anywhere, and hold cells can then only
+       come from spares.
+     - high
+     - The changed nets are routed in a scratch session from the DEF, with
+       every other net turned into special wiring that the router cannot move,
+       on Metal1 to Metal4 only, and spliced back into the DEF. Nets wired on
+       Metal5 or above are never tapped or rewired. Clusters are ranked by a
+       route around the SRAM strips.
+     - The import check (every unlisted net's wiring unchanged), sign-off's
+       frozen check with ``layers``, and the mask list against the tapeout
+       GDS
+   * - DR27
+     - The spread, area and mix did not fit on a square grid. An 8 x 5 grid
+       has a worst distance of 198.8 um with every cluster on its point, so
+       clusters placed in free sites fail the 200 um rule, and an 8 x 6 grid
+       needs more than 0.6% of the free core.
+     - medium
+     - A staggered lattice with alternate rows offset by half the pitch, and a
+       budget of 0.7% of the free core. Revision 2's hold cells are replayed
+       from the clusters nearest their SRAM pins.
+     - The spread script, seen to fail with one cluster removed, and the
+       utilization check

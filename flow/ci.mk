@@ -5,9 +5,9 @@
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-early ci-final ci-final-function ci-final-early ci-48k ci-48k-function ci-48k-early \
-  ci-r2 ci-final-r2 ci-48k-r2
+  ci-r2 ci-final-r2 ci-48k-r2 ci-final-r3
 
-ci: ci-function place ci-early check-floorplan ci-final ci-48k ci-r2
+ci: ci-function place ci-early check-floorplan ci-final ci-48k ci-r2 ci-final-r3
 
 # the floorplan check reads the placed database
 check-floorplan: place
@@ -47,3 +47,7 @@ ci-final-r2: final-r2-source
 
 ci-48k-r2: grade-r2-source
 	signoff run $(GRADE_R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k_r2 --only lock,design,bench
+
+# revision 3: the patched bench with the ramp_done run, on its patched copy
+ci-final-r3: final-r3-source
+	signoff run $(R3_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final_r3 --only lock,design,bench
