@@ -64,6 +64,33 @@ lock check does not apply in a clone away from the lock's source, and `signoff
 lock` in the working checkout at 6ca98f7 ended LOCK PASS. Earlier releases and
 runs are described in [the release history](doc/releases.rst).
 
+## Release 1.3 (in progress)
+
+Release 1.3 adds spare-cell clusters to the final revision 2 (the tapeout
+database, `make final-r2-spares`) and makes revision 3 (`STATUS` bit 6
+`RAMP_DONE`, `INFO` 0x31, `eco/ramp_done.patch`) as a metal-only change on it
+(`make final-r3`). Neither design is signed off yet.
+
+- Revision 3's patched bench passes all 12 runs, `ramp_done` included (16 of 16
+  bench items, `signoff run --only lock,design,bench`, commit 62f44bd), and 13
+  of 14 hand-made RTL mutants of the change are caught. The clear-wins mutant
+  cannot be observed (DR22).
+- Run 140, a `make -j2 -k signoff` of the released five from an empty build
+  folder at 5d99516, rebuilt revision 2's database byte for byte (md5 30ca390e)
+  and ended SIGNOFF PASS on the final revision, the grade and both revisions 2
+  (33 passed each). The base's sign-off was still running when this was
+  written.
+- The spares stage (run 141) placed 39 clusters of 18 cells, 8,208 um2 or 0.69%
+  of the free core, at 55.68% utilization, and routed only their 156 tie nets
+  with every other net held (0 markers, 0 antenna nets, every released net's
+  wiring unchanged). Its spread check fails: one row site lies 214.47 um from
+  the nearest cluster, over the 200 um bound. The database is not pinned.
+- Revision 3's stage (run 142) plans and rewires 11 spares with no cell added,
+  moved or resized, and its netlist agrees with revision 3's RTL on every
+  register. Routing its 29 changed nets with every other net held left 3 to 10
+  spacing markers around the `STATUS` write net in three attempts, so no
+  revision 3 layout exists yet.
+
 ## What is closed and what is open
 
 The specification, interface, reference model, RTL and testbench are closed, and
