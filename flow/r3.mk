@@ -42,7 +42,10 @@ $(R3_BUILD)/synth/$(DESIGN).v: $(R3_BUILD)/synth/inputs.md5
 #                timing, which reads about 0.28 ns below sign-off's
 # ECO_HOLD_FLOOR fast-corner hold at the used flop below which its data input
 #                takes a spare delay cell
-R3_ECO_SETTINGS := ECO_TAP_SLACK=0.3 ECO_HOLD_FLOOR=0.05
+# ECO_AVOID      nets never tapped: the STATUS write decode _08409_, whose
+#                reroute among held neighbours left spacing markers at its
+#                pins in three attempts (run 142)
+R3_ECO_SETTINGS := ECO_TAP_SLACK=0.3 ECO_HOLD_FLOOR=0.05 ECO_AVOID=_08409_
 R3_ECO_INPUTS := flow/done_eco.tcl scripts/done_eco.py scripts/ramp_eco.py scripts/netsim.py scripts/def_layers.py \
   flow/openroad.tcl flow/settings.tcl flow/r3.mk
 R3_ECO_ENV := BUILD=$(R3_BUILD) THREADS=$(R3_THREADS) TAPEOUT_DB=$(SPARES_BUILD)/final/$(DESIGN).odb \
@@ -55,7 +58,7 @@ $(R3_BUILD)/eco/inputs.md5: $(R3_BUILD)/synth/$(DESIGN).v $(SPARES_BUILD)/final/
 
 $(R3_BUILD)/eco/patched.def: $(R3_BUILD)/eco/inputs.md5
 	mkdir -p $(@D)
-	python3 scripts/done_eco.py plan $(SPARES_BUILD)/final/$(DESIGN).v $(R3_BUILD)/synth/$(DESIGN).v \
+	$(R3_ECO_SETTINGS) python3 scripts/done_eco.py plan $(SPARES_BUILD)/final/$(DESIGN).v $(R3_BUILD)/synth/$(DESIGN).v \
 	  $(SPARES_BUILD)/final/$(DESIGN).def $(@D)/plan.tcl $(@D)/plan.rpt
 	$(R3_ECO_ENV) $(R3_OPENROAD) -log $(@D)/eco.log flow/done_eco.tcl
 

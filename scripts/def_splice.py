@@ -73,7 +73,7 @@ def main():
         new = "".join(routed[slice(*routed_nets[name])])
         if connections(old) != connections(new):
             errors.append(f"{name} has other pins in {routed_path}")
-        if "ROUTED" not in new:
+        if "ROUTED" not in new and len(connections(new)) > 1:
             errors.append(f"{name} has no routing in {routed_path}")
         replacement[name] = routed[slice(*routed_nets[name])]
         used_vias.update(re.findall(r"\)\s+(\S+)(?=\s)", new))

@@ -57,6 +57,7 @@ def next_states(netlist):
 def plan(tapeout_path, reference_path, tapeout_def, plan_path, report_path):
     held = set(subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), 'def_layers.py'), tapeout_def,
                                'Metal5', 'TopMetal1', 'TopMetal2'], check=True, capture_output=True, text=True).stdout.split())
+    avoided = set(os.environ.get('ECO_AVOID', '').split())
     library = netsim.Library(ramp_eco.LIBERTY)
     tapeout = load(tapeout_path, library)
     reference = netsim.Netlist(reference_path, library)
@@ -97,6 +98,8 @@ def plan(tapeout_path, reference_path, tapeout_def, plan_path, report_path):
         'data6': value('bridge.cmd_wdata[6]'),
         'is_status': address == 0x801,
         'is_info': address == 0x803,
+        'apply': apply,
+        'write': write,
     }
     falling = functions['ramp'] & ~functions['ramp_next']
     report.append(f'STATUS writes: {int(functions["status_write"].sum())} of {PATTERNS} patterns')
@@ -122,7 +125,8 @@ def plan(tapeout_path, reference_path, tapeout_def, plan_path, report_path):
     loads = loads_of(tapeout)
     for name, found in candidates.items():
         report.append(f'nets of {name}: {" ".join(f"{net}({sign})" for net, sign in found) or "none"}')
-        usable = [(net, sign) for net, sign in found if net not in held and len(loads.get(net, [])) < 8]
+        usable = [(net, sign) for net, sign in found
+                  if net not in held and net not in avoided and len(loads.get(net, [])) < 8]
         report.append(f'  usable: {" ".join(f"{net}({sign})" for net, sign in usable) or "none"}')
         candidates[name] = usable
 
@@ -152,10 +156,23 @@ def plan(tapeout_path, reference_path, tapeout_def, plan_path, report_path):
     # last stage is two NAND2s: fall_n = ~(RAMP & ~next), next = ~(fall_n &
     # keep_n).
     done = 'done_eco_done'
-    for name in ('ramp', 'status_write', 'data6'):
+    for name in ('ramp', 'data6', 'apply', 'write', 'is_status'):
         if not candidates[name]:
             sys.exit('\n'.join(report + [f'FAIL no usable net gives {name}']))
-    roles.append(('keep', 'o21ai', {'A1': literal('status_write', '-'), 'A2': literal('data6', '-'), 'B1': done, 'Y': 'done_eco_keep_n'}))
+
+    # Without a usable net of the STATUS write decode, it is built from the
+    # apply, write and is_status nets: ~(apply & write & is_status).
+    if candidates['status_write']:
+        status_write_n = literal('status_write', '-')
+    else:
+        report.append('STATUS write decode built from apply, cmd_write and is_status')
+        roles += [
+            ('apply_write', 'nand2', {'A': literal('apply', '+'), 'B': literal('write', '+'), 'Y': 'done_eco_apply_write_n'}),
+            ('apply_write_inverter', 'inv', {'A': 'done_eco_apply_write_n', 'Y': 'done_eco_apply_write'}),
+            ('status_write', 'nand2', {'A': 'done_eco_apply_write', 'B': literal('is_status', '+'), 'Y': 'done_eco_status_write_n'}),
+        ]
+        status_write_n = 'done_eco_status_write_n'
+    roles.append(('keep', 'o21ai', {'A1': status_write_n, 'A2': literal('data6', '-'), 'B1': done, 'Y': 'done_eco_keep_n'}))
     if candidates['ramp_next']:
         roles.append(('next', 'o21ai', {'A1': literal('ramp', '-'), 'A2': literal('ramp_next', '+'), 'B1': 'done_eco_keep_n', 'Y': 'done_eco_next'}))
     else:

@@ -85,11 +85,16 @@ database, `make final-r2-spares`) and makes revision 3 (`STATUS` bit 6
   with every other net held (0 markers, 0 antenna nets, every released net's
   wiring unchanged). Its spread check fails: one row site lies 214.47 um from
   the nearest cluster, over the 200 um bound. The database is not pinned.
-- Revision 3's stage (run 142) plans and rewires 11 spares with no cell added,
-  moved or resized, and its netlist agrees with revision 3's RTL on every
-  register. Routing its 29 changed nets with every other net held left 3 to 10
-  spacing markers around the `STATUS` write net in three attempts, so no
-  revision 3 layout exists yet.
+- Revision 3's stage (run 142) plans and rewires 15 spares with no cell added,
+  moved, removed or resized, and its netlist agrees with revision 3's RTL on
+  every register. Three routing attempts that rerouted the `STATUS` write net
+  left 3 to 10 spacing markers; the fourth builds that decode from spares and
+  routes all 36 changed nets on Metal1 to Metal4 with every other net held (0
+  markers, 0 antenna nets, every other net's wiring unchanged). Its own timing
+  misses setup by 0.378 ns on the new `RAMP_DONE` path, which crosses between
+  two clusters and ends on an early clock leaf, so it is not signed off.
+- CI with the `ramp_done` bench passed on a clean clone at 22f7771 (14 minutes
+  5 seconds, with the flows above running beside it).
 
 ## What is closed and what is open
 
