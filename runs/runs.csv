@@ -64,5 +64,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 139a,2026-12-22,6ca98f7,release (signoff run --release),0.291,0.00,0.058,,0,651341,55.0,final revision 2 on run 138's layout; SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants by the own bench alone 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
 139b,2026-12-22,6ca98f7,release (signoff run --release),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 138's layout; SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
 140,2026-12-22,5d99516,sign-off (make -j2 -k signoff),0.296,0.00,0.008,,0,,54.96,clean make of the released five on a new machine in the working checkout with other work beside it; every database byte-identical to run 138; final revision; grade; both revisions 2 SIGNOFF PASS (33 passed); base sign-off still running at the time of recording
-141,2026-12-22,22f7771,spares (make final-r2-spares),0.013,0.00,0.032,,0,659549,55.7,39 spare clusters of 18 cells (8208 um2; 0.69% of the free core); 156 tie nets routed with every other net held; 0 markers; 0 antenna nets; stage's own timing; spread check FAIL (214.47 um against 200 um); not pinned
+141,2026-12-22,22f7771,spares (make final-r2-spares),0.013,0.00,0.032,,0,659549,55.7,39 spare clusters of 18 cells (8208 um2; 0.69% of the free core); 156 tie nets routed with every other net held; 0 markers; 0 antenna nets; stage's own timing; first build spread FAIL (214.47 um against 200 um); second build PASS (174.39 um); not pinned
 142,2026-12-23,22f7771,metal-only ECO (final revision 3; by hand),,,,,3,,,11 spares rewired; netlist next states agree with revision 3; 29 changed nets routed with every other net held; 3 markers (Metal1 to Metal4); 10 (three neighbours released); 3 (Metal1 to Metal5); no layout

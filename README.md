@@ -80,11 +80,12 @@ database, `make final-r2-spares`) and makes revision 3 (`STATUS` bit 6
   and ended SIGNOFF PASS on the final revision, the grade and both revisions 2
   (33 passed each). The base's sign-off was still running when this was
   written.
-- The spares stage (run 141) placed 39 clusters of 18 cells, 8,208 um2 or 0.69%
-  of the free core, at 55.68% utilization, and routed only their 156 tie nets
+- The spares stage (run 141) places 39 clusters of 18 cells, 8,208 um2 or 0.69%
+  of the free core, at 55.68% utilization, and routes only their 156 tie nets
   with every other net held (0 markers, 0 antenna nets, every released net's
-  wiring unchanged). Its spread check fails: one row site lies 214.47 um from
-  the nearest cluster, over the 200 um bound. The database is not pinned.
+  wiring unchanged). Its first build failed the spread check (214.47 um); the
+  second passed with a worst distance of 174.39 um against the 200 um bound. The
+  database is not yet pinned or signed off.
 - Revision 3's stage (run 142) plans and rewires 15 spares with no cell added,
   moved, removed or resized, and its netlist agrees with revision 3's RTL on
   every register. Three routing attempts that rerouted the `STATUS` write net
