@@ -65,4 +65,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 139b,2026-12-22,6ca98f7,release (signoff run --release),0.0615,0.00,0.053,,0,659507,55.7,grade revision 2 on run 138's layout; SIGNOFF PASS (33 passed); record check holds every figure; main DRC deck; mutants 29 of 30 and 18 of 20 (survivors 31; 94 and 96)
 140,2026-12-22,5d99516,sign-off (make -j2 -k signoff),0.296,0.00,0.008,,0,,54.96,clean make of the released five on a new machine in the working checkout with other work beside it; every database byte-identical to run 138; final revision; grade; both revisions 2 SIGNOFF PASS (33 passed); base sign-off still running at the time of recording
 141,2026-12-22,22f7771,spares (make final-r2-spares),0.013,0.00,0.032,,0,659549,55.7,39 spare clusters of 18 cells (8208 um2; 0.69% of the free core); 156 tie nets routed with every other net held; 0 markers; 0 antenna nets; stage's own timing; first build spread FAIL (214.47 um against 200 um); second build PASS (174.39 um); not pinned
-142,2026-12-23,22f7771,metal-only ECO (final revision 3; by hand),,,,,3,,,11 spares rewired; netlist next states agree with revision 3; 29 changed nets routed with every other net held; 3 markers (Metal1 to Metal4); 10 (three neighbours released); 3 (Metal1 to Metal5); no layout
+142,2026-12-23,22f7771,metal-only ECO (final revision 3; by hand),-0.378,-0.38,0.032,,0,659549,55.7,stage's own timing; attempts 1 to 3 rerouted the STATUS write net and left 3; 10 and 3 markers; attempt 4 built that decode from spares: 15 spares rewired; 36 nets routed with every other net held; 0 markers; 0 antenna nets; no cell added; moved; removed or resized; setup miss on the new RAMP_DONE path; no sign-off
