@@ -127,3 +127,19 @@ clock leaf by its arrival as well as its distance. The picture step of the
 finish stage stopped without a display in this hand run (the make exports
 ``QT_QPA_PLATFORM=offscreen``); the database, DEF, netlists and parasitics
 were written before it. Sign-off was not run on this layout.
+
+Masks
+-----
+
+``scripts/mask_list.py`` compared the spares GDS (md5 f88d169e) with this
+layout's (md5 d6a9a70f) in 196 s (``runs/142_masks.txt``)::
+
+    masks changed: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+    goal Metal5 held
+    goal Via4 held
+    placement: 185155 placed cells in the pinned layout, 185155 in the revised one, none added, removed or moved
+    mask_list: PASS
+
+Every base layer, TopMetal1, TopVia1 and the cell boundaries are unchanged,
+so the change is in metal and vias only, and Metal5 and Via4 are held. No
+DRC or LVS was run on this layout.

@@ -93,7 +93,9 @@ database, `make final-r2-spares`) and makes revision 3 (`STATUS` bit 6
   routes all 36 changed nets on Metal1 to Metal4 with every other net held (0
   markers, 0 antenna nets, every other net's wiring unchanged). Its own timing
   misses setup by 0.378 ns on the new `RAMP_DONE` path, which crosses between
-  two clusters and ends on an early clock leaf, so it is not signed off.
+  two clusters and ends on an early clock leaf, so it is not signed off. Its
+  mask list against the spares GDS changes Metal1 to Metal4 and Via1 to Via3
+  only, with the base layers, Metal5, Via4 and the top metals held.
 - CI with the `ramp_done` bench passed on a clean clone at 22f7771 (14 minutes
   5 seconds, with the flows above running beside it).
 
