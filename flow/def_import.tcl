@@ -30,6 +30,32 @@ proc is_fill {inst} {
   return [string match sg13g2_fill_* [[$inst getMaster] getName]]
 }
 
+# Router patches (RECT in the DEF) that the path iterator leaves out, each
+# as its layer and box. A wire stores a patch as opcode 14 and three operands.
+proc wire_patches {wire} {
+  set deltas {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend deltas [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+    if {$op == 4} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == 5} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == 8} {
+      lassign [lindex $deltas [llength $patches]] dx1 dy1 dx2 dy2
+      lappend patches [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+  }
+  return $patches
+}
+
 proc wire_shapes {wire} {
   set shapes {}
   set paths [odb::dbWirePathItr]
@@ -49,6 +75,10 @@ proc wire_shapes {wire} {
         lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
       }
     }
+  }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    lappend shapes "[$layer getName] $x0 $y0 $x1 $y1 patch"
   }
   return [lsort $shapes]
 }

@@ -25,6 +25,32 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# Router patches (RECT in the DEF) that the path iterator leaves out, each
+# as its layer and box. A wire stores a patch as opcode 14 and three operands.
+proc wire_patches {wire} {
+  set deltas {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend deltas [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+    if {$op == 4} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == 5} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == 8} {
+      lassign [lindex $deltas [llength $patches]] dx1 dy1 dx2 dy2
+      lappend patches [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+  }
+  return $patches
+}
+
 # held nets
 # Each other net becomes special, with its wires copied shape by shape into
 # special wires. The routers leave special nets alone and see their shapes
@@ -57,6 +83,10 @@ foreach net [$block getNets] {
         }
         incr held_shapes
       }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $special {*}$patch NONE
+      incr held_shapes
     }
     odb::dbWire_destroy $wire
   }

@@ -125,6 +125,45 @@ set metal3_grid [$block findTrackGrid [$tech findLayer Metal3]]
 lassign [$metal3_grid getGridPatternY 0] metal3_origin metal3_count metal3_step
 set bin 5000
 set clearance 340
+# Router patches (RECT in the DEF) that the path iterator leaves out, each
+# as its layer and box. A wire stores a patch as opcode 14 and three operands.
+proc wire_patches {wire} {
+  set deltas {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend deltas [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+    if {$op == 4} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == 5} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == 8} {
+      lassign [lindex $deltas [llength $patches]] dx1 dy1 dx2 dy2
+      lappend patches [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+  }
+  return $patches
+}
+
+proc add_shape {layer x0 y0 x1 y1} {
+  global shapes bin clearance
+  if {$layer ni {Metal1 Metal2 Metal3}} {
+    return
+  }
+  lassign [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]] x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      lappend shapes($layer,$i,$j) [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -146,21 +185,14 @@ foreach net [$block getNets] {
       } else {
         set layers [list [[$shape getTechLayer] getName]]
       }
-      set x0 [expr {[$shape xMin] - $clearance}]
-      set y0 [expr {[$shape yMin] - $clearance}]
-      set x1 [expr {[$shape xMax] + $clearance}]
-      set y1 [expr {[$shape yMax] + $clearance}]
       foreach layer $layers {
-        if {$layer ni {Metal1 Metal2 Metal3}} {
-          continue
-        }
-        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-          for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-            lappend shapes($layer,$i,$j) [list $x0 $y0 $x1 $y1]
-          }
-        }
+        add_shape $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
     }
+  }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    add_shape [$layer getName] $x0 $y0 $x1 $y1
   }
 }
 

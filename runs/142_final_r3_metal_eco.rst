@@ -143,3 +143,13 @@ layout's (md5 d6a9a70f) in 196 s (``runs/142_masks.txt``)::
 Every base layer, TopMetal1, TopVia1 and the cell boundaries are unchanged,
 so the change is in metal and vias only, and Metal5 and Via4 are held. No
 DRC or LVS was run on this layout.
+
+Later finding
+-------------
+
+The spares stage's fifth pass found that the wire path iterator leaves out the
+router's patch shapes (``RECT`` in the DEF), so the held nets of this run were
+held without their patches, and the changed nets may touch them. The import
+check compares the same shapes and could not see it. This layout was also made
+on the spares database of the second build, not the pinned fifth one. The
+stage must run again with the current scripts before sign-off.

@@ -28,8 +28,11 @@ for name, boxes in cells.items():
     for box in boxes:
         marks.insert(pya.DPolygon(box.enlarged(MARK, MARK)).to_itype(dbu))
     top.shapes(marks_layer).insert(marks.merged())
-    right = max(boxes, key=lambda box: box.right)
-    top.shapes(labels).insert(pya.DText(name, right.right + MARK + 2, right.bottom))
+    # The label goes beside the middle cell, since the flop and its tie cell
+    # may stand apart, and to the left near the die's east edge.
+    middle = min(boxes, key=lambda box: sum(box.center().distance(other.center()) for other in boxes))
+    x = middle.center().x + 12 if middle.center().x < top.dbbox().right - 50 else middle.center().x - 40
+    top.shapes(labels).insert(pya.DText(name, x, middle.center().y))
 
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
