@@ -84,8 +84,11 @@ database, `make final-r2-spares`) and makes revision 3 (`STATUS` bit 6
   of the free core, at 55.68% utilization, and routes only their 156 tie nets
   with every other net held (0 markers, 0 antenna nets, every released net's
   wiring unchanged). Its first build failed the spread check (214.47 um); the
-  second passed with a worst distance of 174.39 um against the 200 um bound. The
-  database is not yet pinned or signed off.
+  second passed with a worst distance of 174.39 um against the 200 um bound. A
+  fifth pass, which also holds the router's patch shapes, repeats byte for byte
+  (final database md5 e55ab7fa). The clock skew and scan shift checks still
+  count the tied spare flops, and full sign-off was not run. Revision 3 below was
+  made on the second build with the earlier scripts and must be made again.
 - Revision 3's stage (run 142) plans and rewires 15 spares with no cell added,
   moved, removed or resized, and its netlist agrees with revision 3's RTL on
   every register. Three routing attempts that rerouted the `STATUS` write net
