@@ -228,8 +228,9 @@ module core_regs
 
   // A commit applied in frame f is armed at the next E0 and copied for section j
   // at E(14+4j) of frame f, which falls in frame f+1 at the copy phase. Every
-  // section then switches with the same input frame.
-  assign frame_start = frame_phase == 4'd0;
+  // section then switches with the same input frame. The lock edge is the E0 of
+  // the first frame, whatever the count before it reads.
+  assign frame_start = frame_phase == 4'd0 || (!locked && shift_enable);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -49,7 +49,9 @@ module hapuku_dsp
   logic ring_side_rst_n;
   logic fifo_arst_n;
   logic core_fifo_rst_n;
+  logic core_pointer_rst_n;
   logic ring_fifo_rst_n;
+  logic ring_pointer_rst_n;
 
   logic       locked;
   logic [3:0] phase;
@@ -116,17 +118,21 @@ module hapuku_dsp
     .rst_n(ring_side_rst_n)
   );
 
-  reset_sync core_fifo_reset (
+  // Each side flushes its own FIFO registers only at its own clock edges; the
+  // Gray pointer copies that cross clear at once.
+  flush_sync core_fifo_reset (
     .clk(clk),
     .arst_n(fifo_arst_n),
     .scan_mode(scan_mode),
+    .pointer_rst_n(core_pointer_rst_n),
     .rst_n(core_fifo_rst_n)
   );
 
-  reset_sync ring_fifo_reset (
+  flush_sync ring_fifo_reset (
     .clk(ring_clk),
     .arst_n(fifo_arst_n),
     .scan_mode(scan_mode),
+    .pointer_rst_n(ring_pointer_rst_n),
     .rst_n(ring_fifo_rst_n)
   );
 
@@ -156,6 +162,7 @@ module hapuku_dsp
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .phase(phase),
+    .frame_start(shift_enable),
     .frame_muted(muted_history[TABLE_MUTE]),
     .history(history),
     .table_write(table_write),
@@ -282,8 +289,10 @@ module hapuku_dsp
   ring_bridge bridge (
     .clk(clk),
     .core_fifo_rst_n(core_fifo_rst_n),
+    .core_pointer_rst_n(core_pointer_rst_n),
     .ring_clk(ring_clk),
     .ring_fifo_rst_n(ring_fifo_rst_n),
+    .ring_pointer_rst_n(ring_pointer_rst_n),
     .push(push),
     .push_write(push_write),
     .push_addr(push_addr),

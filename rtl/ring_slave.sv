@@ -48,6 +48,7 @@ module ring_slave
   logic                  pushed;
   logic [3:0]            refusal_reason;
   logic                  entry_live;
+  logic                  live;
   logic                  answer_now;
   logic                  read_answered;
   logic [RING_WIDTH-1:0] status_word;
@@ -131,8 +132,8 @@ module ring_slave
     end
   end
 
-  // A FIFO reset while the entry is queued flushes it. The reset is held for at
-  // least one ring_clk edge, so sampling its level is enough.
+  // A FIFO flush while the entry is queued ends it. The flush lasts at least
+  // one ring_clk edge, so sampling its level is enough.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       entry_live <= 1'b0;
@@ -143,10 +144,15 @@ module ring_slave
     end
   end
 
+  // A flush empties the pointers at once but clears entry_live only at the
+  // next edge, and the result register keeps the last answer, so the flush
+  // itself must stop the answer in that cycle.
+  assign live = entry_live && !fifo_in_reset;
+
   // answer
   // A read is decided at word 7, so word 8 and the status agree with the data
   // already sent even if the answer arrives in between.
-  assign answer_now = pushed && entry_live && result_valid;
+  assign answer_now = pushed && live && result_valid;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -163,7 +169,7 @@ module ring_slave
     if (!pushed) begin
       status_word[15:14] = STATUS_REFUSED;
       status_word[3:0] = refusal_reason;
-    end else if (!entry_live) begin
+    end else if (!live) begin
       status_word[15:14] = STATUS_REFUSED;
       status_word[3:0] = REASON_CORE_RESET;
     end else if (is_read ? read_answered : result_valid) begin
@@ -182,7 +188,7 @@ module ring_slave
         out_word = answer_now ? result_data[31:16] : '0;
       end
       if (is_read && word_index == WORD_DATA_LOW) begin
-        out_word = read_answered && entry_live ? result_data[15:0] : '0;
+        out_word = read_answered && live ? result_data[15:0] : '0;
       end
       if (word_index == WORD_STATUS) begin
         out_word = status_word;

@@ -13,6 +13,7 @@ module table_bank
   input  logic                                    rst_n,
   input  logic                                    scan_en,
   input  logic [3:0]                              phase,
+  input  logic                                    frame_start,
   input  logic                                    frame_muted,
   input  logic [STEMS-1:0][HISTORY_LENGTH-1:0]    history,
   input  logic                                    table_write,
@@ -44,12 +45,18 @@ module table_bank
   logic [TABLE_WIDTH-1:0]                   ring_wdata;
 
   // stem select, high in the cycle that ends at E1+s
+  // A select set at an E0 edge is taken from frame_start, which is also high at
+  // the lock edge, where the phase still rests outside the frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stem_select <= '0;
     end else begin
       for (int stem = 0; stem < STEMS; stem++) begin
-        stem_select[stem] <= (phase == 4'((TABLE_READ_EDGE + stem - 1) % FRAME_CYCLES));
+        if ((TABLE_READ_EDGE + stem - 1) % FRAME_CYCLES == 0) begin
+          stem_select[stem] <= frame_start;
+        end else begin
+          stem_select[stem] <= (phase == 4'((TABLE_READ_EDGE + stem - 1) % FRAME_CYCLES));
+        end
       end
     end
   end
