@@ -40,6 +40,7 @@
       "+test=ring_reset",
       "+test=unmuted_table",
       "+test=ring_rate",
+      "+test=lock_frame",
       "+test=commit",
       "+test=overload",
       "+test=framing",

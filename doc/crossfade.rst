@@ -225,7 +225,8 @@ A write of 0 to bit 6 leaves it alone, so the host can clear bits 3 to 0 as befo
 reset clears it, and a ring reset does not reach it. A target equal to its gain counts as a
 ramp of no moves, since RAMP rises at its E4 and falls at E13 of the same frame.
 
-A host that wants to know whether a fade has run clears the flag before it starts the fade:
+A host that runs one fade at a time, and wants to know whether it has run, clears the flag
+before it starts the fade:
 
 =================================== ========== ===============================================
 Host step                           ``STATUS`` Meaning

@@ -132,8 +132,10 @@ design as built.
        through 111 to 000 in one sample.
      - high
      - Either reset flushes both sides of the FIFO. The two raw resets are
-       combined and synchronized into each domain, so both pointers and all
-       pointer synchronizers clear together and release at zero.
+       combined and synchronized into each domain. The Gray pointer copy that
+       each side sends to the other clears at once, also while a clock is
+       stopped, and each side's own pointers and pointer synchronizer clear at
+       its next clock edge, so all release at zero.
      - ``ring_rate``, ``ring_reset`` and ``core_reset``: each reset alone with
        entries written before it. The probe build runs all three with a random
        extra cycle in the pointer and FIFO reset synchronizers, 12 seeds each,
@@ -392,3 +394,48 @@ the metal-only change, each as it stood before the fix.
        from the clusters nearest their SRAM pins.
      - The spread script, seen to fail with one cluster removed, and the
        utilization check
+
+Faults found in every revision
+------------------------------
+
+DR28 and DR29 were found in the RTL that every design shares, after Release 1.2.
+Each failing case below fails the bench or the probe build on the RTL before the
+fix and passes after it, on the base, the final revision, the grade, both
+revisions 2 and revision 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR28
+     - ``MUTE`` written 0 before the lock makes the lock frame the first
+       unmuted frame. The table bank decoded stem 0's read select from phase
+       0, but the phase still rests at 15 at the lock edge, so stem 0 made no
+       SRAM read in the lock frame and its read register kept its last word.
+       The left bus then left the model for good.
+     - high
+     - A register decoded at E0 for the frame that starts there also acts at
+       the lock edge: stem 0's select is taken from the frame start (high at
+       the lock edge too), and so is the arming of an EQ commit.
+     - ``lock_frame``: every stem at -1 from the lock, both buses compared
+       with the model from the lock frame
+   * - DR29
+     - The FIFO reset asserted at once in both domains. A ring reset just
+       before an apply edge cleared ``cmd_valid`` between ``clk`` edges, so
+       gate enables, the mute request and the table controls could each take
+       or miss the entry, and a gain word could load only part of a write. A
+       core reset just before the ring edge of word 9 could send a mix of
+       0x4000 and 0x8001.
+     - high
+     - Each side flushes its own FIFO registers at its own clock edges
+       through a flush synchronizer. Only the Gray pointer copies that the
+       other side samples clear at once (DR12). The result register has no
+       reset, and the ring side ends an answer during a flush itself.
+     - ``ring_rate`` in the probe build: resets between clock edges with an
+       entry waiting and while word 9 passes, and the edge probes on the
+       command, apply, gate enable and ring-side signals

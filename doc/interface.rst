@@ -78,7 +78,8 @@ through the whole datapath. For a muted frame the mixer input is zero, the EQ an
 requantizer states are cleared before the frame, no SRAM reads are made, the
 overload flags are held clear, and both master bits carry the DSD silence pattern.
 The pattern is the byte 0x69 sent MSB first (0, 1, 1, 0, 1, 0, 0, 1) on both buses.
-It restarts at its first bit in the first muted output frame.
+It restarts at its first bit in the first muted output frame. After a lock, the
+launch at E10 of the lock frame counts as the first muted output frame.
 
 The first unmuted frame is processed from cleared EQ and requantizer states, so its
 output equals that of the reference model started at that frame.
@@ -106,8 +107,8 @@ Word Write packet              Read packet
 
 Header: bits [15:14] are the operation (01 write, 10 read), bits [13:12] are zero,
 bits [11:0] are the register address. A packet with operation 00 or 11 passes
-unchanged. The master sends words 3 to 9 as zero. Read data of a refused read is
-zero.
+unchanged. The master sends words 3 to 9 as zero. Read data of a refused or queued
+read is zero.
 
 Status word: bits [15:14] give the outcome, bits [3:0] the reason for a refusal,
 and the other bits are zero.
@@ -139,7 +140,9 @@ state or an address. At 25 MHz and 135.4752 MHz (or 147.456 MHz) the answer is a
 for word 9 (and for word 7 of a read), so the status is never 11. The
 specification derives this budget. Status 11 is seen
 only if the core clock is slower than specified or stopped. A queued write is still
-applied or refused by the core later, and a later refusal sets ``STATUS.REFUSED``.
+applied or refused by the core later. Every refusal by the core (reasons 3 to 5) sets
+``STATUS.REFUSED``, also when its status came back in time. Refusals by the ring side
+(1 and 2) leave it.
 
 Resets
 ------
@@ -149,17 +152,27 @@ Event                      Outcome
 ========================== ===================================================================
 core reset alone           core registers return to reset values, the core is muted, the frame
                            timer unlocks, and the FIFO is flushed on both sides. The ring
-                           keeps passing words. Packets are refused with reason 1 until the
+                           keeps passing words. The ring side takes the reset at the first
+                           ``ring_clk`` edge after ``rst_n`` falls. An entry in flight whose
+                           status word leaves after that edge is refused with reason 1, even
+                           if the core had applied it, since the reset clears whatever it
+                           wrote. A status word that leaves at that edge or earlier carries
+                           the core's answer. Packets are refused with reason 1 until the
                            ring side has seen the reset end (two ``ring_clk`` edges after
-                           the synchronized release). An entry in flight is refused with
-                           reason 1, even if the core had applied it, since the reset
-                           clears whatever it wrote. The SRAM tables are undefined after a
-                           core reset and must be loaded again before unmuting.
+                           the synchronized release). If ``clk`` is stopped when ``rst_n``
+                           rises, the ring side takes packets as usual once it has seen the
+                           release and answers them 11, and the core applies the queued
+                           entries in order once ``clk`` has run its own release. The SRAM
+                           tables are undefined after a core reset and must be loaded again
+                           before unmuting.
 ring reset alone           the ring side returns to idle and the FIFO is flushed on both
                            sides. ``ring_out_valid`` is low and ``ring_in_*`` is ignored
                            until two ``ring_clk`` edges after ``ring_rst_n`` rises. The core
-                           keeps running on its current settings. An entry that the core had
-                           already applied stays applied; its status is lost with its packet.
+                           keeps running on its current settings and takes the reset at the
+                           first ``clk`` edge after ``ring_rst_n`` falls. An entry that the
+                           core applies at that edge or earlier stays applied; its status is
+                           lost with its packet. Every setting and table word is either as
+                           it was or as one whole entry sets it.
 both                       as both of the above
 ========================== ===================================================================
 
@@ -201,7 +214,9 @@ Address       Register              Access Reset    Contents
 0x900 + 0x20j ``EQ_COEF``           RW     see text shadow coefficient c of section j, bus b:
 + 0x10b + c                                         c = 0 B0, 1 P1, 2 P2, 3 Q1, 4 Q2 (28-bit two's
                                                     complement, 1.0 = 0x100_0000); c = 5 SHIFT
-                                                    (4 bits); other c refused (4)
+                                                    (4 bits); other c refused (4); j below the
+                                                    section count in ``INFO``, other sections
+                                                    refused (4)
 ============= ===================== ====== ======== =================================================
 
 The crossfade document gives the final revision's registers and ramp law, the RAMP
@@ -211,8 +226,8 @@ which the last gain lands. RAMP_DONE is set at the edge at which RAMP falls and 
 until a write of 1 to bit 6. ``INFO`` reads 0x31 in revision 3. Reads of
 ``EQ_COEF`` return the shadow set. The reset value of both the shadow and
 the active set is the pass-through section: B0 = 0x100_0000, all others zero.
-Status flags are sticky. ``OVL_LEFT`` and ``OVL_RIGHT`` are set by any clipped
-requantizer integrator in an unmuted frame.
+Status flags are sticky. ``OVL_LEFT`` and ``OVL_RIGHT`` are set by a clip of any of
+the seven requantizer states in an unmuted frame.
 
 Where requests meet
 -------------------
@@ -224,8 +239,9 @@ datapath or a reset.
 ==================================== ==========================================================
 Case                                 Outcome
 ==================================== ==========================================================
-overload event and ``STATUS`` clear  the event wins: the flag stays set
-at the same edge
+overload or ``FRAME_ERR`` event and  the event wins: the flag stays set
+a ``STATUS`` clear of it at the same
+edge
 table write and a mute change        a table write is accepted only if the frame in which it
                                      is applied is muted. An unmute written in frame f makes
                                      frame f+1 unmuted, so a table write applied in frame f is

@@ -544,10 +544,17 @@ frame or less.
 
 Each raw reset has a synchronizer in its own domain that asserts at once and
 releases after two edges. With ``scan_mode`` high the synchronizers pass the port
-through. The FIFO has a third reset, the AND of both raw resets, synchronized
-into each domain, so that a reset of either side clears both pointers and every
-pointer synchronizer together. This avoids the replay of old entries that a
-one-sided pointer reset would cause.
+through. The FIFO has a third reset, the AND of both raw resets, so that a reset of
+either side flushes both sides. This avoids the replay of old entries that a
+one-sided pointer reset would cause. Each side takes it through a flush
+synchronizer of two flops. The first clears at once and clears the Gray pointer
+copy that the other side samples, so the copies restart at zero together, also
+while a clock is stopped. The second has no asynchronous clear, and it flushes the
+side's own count, Gray pointer, pointer synchronizer and ``cmd_valid`` at the next
+edge of the side's own clock. A reset of one domain therefore never changes a
+register that the other domain's logic reads between that domain's edges. The
+result register has no reset, and the ring side reads it only for an entry whose
+pointer step it has seen.
 
 =========================================== ====================== ==============
 Crossing                                    Scheme                 From -> to
@@ -556,7 +563,8 @@ FIFO write pointer (Gray)                   two-flop synchronizer  ring -> core
 FIFO words                                  qualified by it        ring -> core
 FIFO read pointer (Gray)                    two-flop synchronizer  core -> ring
 result register (status, reason, data)      qualified by it        core -> ring
-``rst_n``, ``ring_rst_n`` and their AND     reset synchronizers    port -> both
+``rst_n``, ``ring_rst_n``                   reset synchronizers    port -> both
+their AND                                   flush synchronizers    port -> both
 =========================================== ====================== ==============
 
 Memories
@@ -872,7 +880,9 @@ frame each stem's FIR sum is formed from the eight table entries, and then the m
 sections of each bus and the two requantizers run, all with the integer arithmetic of the
 datapath section. The EQ section and the requantizer are the classes of ``model/eq.py`` and
 ``model/requantizer.py``. In a muted frame both buses carry the silence pattern, which starts
-again at its first bit in the first frame of every run of muted frames. The EQ and
+again at its first bit in the first frame of every run of muted frames. After a lock, the
+launch at E10 of the lock frame, which carries no input frame, counts as the first muted
+frame, so a muted lock frame carries the pattern's second bit. The EQ and
 requantizer states are cleared and no overload is reported.
 
 A new model, and one after ``reset()``, is in the state that a core reset leaves: muted

@@ -86,9 +86,13 @@ unmuted_table   table write and read refused with reason 3 while unmuted, a tabl
 ring_rate       back-to-back packets, a full FIFO with ``clk`` stopped (four       0.2 s
                 queued, the fifth refused with reason 2, applied in order after
                 the restart), a ring reset at each word 0 to 9 of a write, a core
-                reset with a write in flight at words 3, 6 and 9, and two core
+                reset with a write in flight at words 3, 6, 8 and 9, two core
                 resets taken at the phase-0 edge and at the launch edge with the
-                stems held back, ``MUTE`` cleared and set again before the lock
+                stems held back, ``MUTE`` cleared and set again before the lock,
+                and 17 resets between clock edges (FIFO reset crossings below)
+lock_frame      both resets, tables and one gain per bus loaded and ``MUTE``       0.5 s
+                cleared before the lock, every stem at -1, both buses compared
+                with the model from the lock frame
 commit          a live commit of new bands while a tone plays, and a shadow write  1.0 s
                 after it that must wait for the next commit
 overload        gains that overload the left bus upwards and the right bus         1.0 s
@@ -102,7 +106,7 @@ registers       randomized register traffic while muted: every register, unmappe
                 table words, packets with operation 00 and 11, gaps
 =============== ================================================================= ========
 
-The times are for the RTL with Verilator on one core. The whole set takes about 10 s.
+The times are for the RTL with Verilator on one core. The whole set takes about 11 s.
 
 The workload is long on purpose. A fault in the low bits of the requantizer's carry-save
 sum changes the sum by a few thousand LSB, so it flips an output bit only in a frame
@@ -116,6 +120,28 @@ reset came. The ring_rate run therefore takes its last two core resets at the ph
 edge and at the launch edge, holds the stems back for about 3 us and writes ``MUTE``
 in that time. The core applies a write before the lock at once, without waiting for an
 apply edge.
+
+The lock frame
+~~~~~~~~~~~~~~
+
+``MUTED`` reads 1 until the lock whatever ``MUTE`` holds, so ``MUTE`` may be written 0
+before the lock (interface document, Muting). The lock edge is the first phase-0 edge, so
+the lock frame is then the first unmuted frame, and it is processed from cleared EQ and
+requantizer states. The lock_frame run checks exactly that, with no candidate frames. It
+asserts both resets with the stems held back, loads the 2048 table words of the model's
+low-pass (taps adding up to 2^30), writes 0x10000 to the gains of stem 0 left (0x810) and
+stem 1 right (0x813) and 0 to ``CONTROL``, and reads ``CONTROL`` back as 0x2. It then plays
+every stem at -1 (``stem_bit`` 0x00 at each E0), so every FIR value is -2^22 and both buses
+carry -2^22 from the lock frame on. The first strobe locks, and the launch at E(18 + 4N)
+of the lock frame and the 255 after it must equal the model started at that frame. The
+first of them is 00.
+
+``model/make_cases.py`` writes ``lock_frame/expect.hex`` (256 frames) and checks that the
+case tells a lost stem 0 read apart: with the left input at 0 in frame 0 the model's first
+left bit is 1. The run reads its own case folder, so it can also follow another run in the
+same simulation. The revisions 2 and 3 have twelve runs without it, so there it follows
+``registers`` (``+test=registers +then=lock_frame``, from ``eco/lock_frame_r2.patch`` and
+``eco/lock_frame_r3.patch``).
 
 Probes
 ------
@@ -139,9 +165,114 @@ Probe                     Bound into             Rule or use
                                                  asserts until it ends
 ``answer_time``           ``ring_bridge``        measures the ring cycles from a push into an empty
                                                  FIFO until ``result_valid``
+``command_timing``        ``ring_bridge``        ``cmd_valid``, ``cmd_write``, ``cmd_addr`` and
+                                                 ``cmd_wdata`` change only in the time step of a
+                                                 rising ``clk`` edge, always
+``apply_timing``          ``core_regs``          ``apply``, ``write_accepted``, ``table_write`` and
+                                                 ``table_read`` change only at ``clk`` edges while
+                                                 the core's own reset is high
+``enable_timing``         ``clock_gate``         the same for the enable of every clock gate inside
+                                                 ``core_regs`` (gains, targets, steps, coefficient
+                                                 words and the copy gates)
+``fifo_timing``           ``ring_slave``         ``full``, ``result_valid`` and ``fifo_in_reset``
+                                                 change only at rising ``ring_clk`` edges, always
+``result_steady``         ``ring_slave``         the result does not change while ``result_valid``
+                                                 is high, except in the step in which it rises
+``flush_window``          ``ring_bridge``        counts resets asserted with ``cmd_valid`` high
 ``sync_delay``            ``sync_2ff``           random late capture (below)
 ``reset_delay``           ``reset_sync``         random late release (below)
+``flush_delay``           ``flush_sync``         random late release of the first stage (below)
+``release_check``         ``flush_sync``         both outputs rise only at a rising edge of the
+                                                 synchronizer's own clock (``scan_mode`` low)
 ========================= ====================== ===================================================
+
+A change counts as at an edge when it falls in the same time step as that edge, which
+is the clock-to-output delay of the zero-delay RTL.
+
+FIFO reset crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Either reset flushes both sides of the command FIFO, and each side flushes its own
+registers only at its own clock edges (interface document, Resets). The timing probes
+above check that no register behind the FIFO sees the other domain's reset between
+edges, and the ring_rate run asserts the resets that would show it. Each one falls
+between clock edges, at an offset that is no multiple of either period. The bench moves
+it on by 0.5 ns while it lies within 0.3 ns of an edge of either clock.
+
+=========================================== ============================= ======================
+Reset                                       Offsets (ns)                  Expected
+=========================================== ============================= ======================
+ring reset, a gain write waiting for its    0.9 and 2.6 after the first   the gain reads its old
+apply edge (``cmd_valid`` high)             ``clk`` edge of the wait, 4.3 or its new value
+                                            and 6.1 into the cycle that
+                                            ends at the apply edge
+core reset, a gain write waiting for its    3.1, 11.7, 24.3 and 33.9      0x8001 (refused,
+apply edge                                  after a ``ring_clk`` edge     reason 1)
+core reset in the ring cycle that sends     3.1, 11.7, 24.3 and 33.9      0x4000 (the core's
+word 9 of an answered gain write            after the edge that takes     answer)
+                                            word 8
+the same, one ring cycle earlier            11.7 and 33.9                 0x8001
+ring reset in the ring cycle that sends     5.3, 17.9 and 29.6            the new value
+word 9 of an answered gain write
+=========================================== ============================= ======================
+
+A status word of 0xC000 (queued) or 0x0000 fails as well. A write is waiting from the
+fourth ``clk`` edge after its push until the apply edge E4. The bench works out the
+frame phase of that edge and makes the attempt again with the next write when no
+offset fits before E4. In the probe build it also fails a reset of these eight that
+``flush_window`` does not count with ``cmd_valid`` high. The core resets with a write
+in flight, 3 ns after the ring edge that drives word 3, 6, 8 or 9, now expect the
+core's answer at word 9 and 0x8001 at the others. Each core reset is followed by a
+lock and a read of the gain, which must be 0.
+
+Results at ab8cfce and before it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ab8cfce mends both faults in the RTL. Its parent loses stem 0's table read at the
+lock edge, and its FIFO resets assert between clock edges into registers of the other
+domain. We ran sign-off's lock, design and bench checks on every configuration with the
+RTL of ab8cfce, and the design and bench checks with the RTL of its parent in place of
+``rtl/`` (patched copies made by the same scripts). The lock check passes in every run
+at ab8cfce.
+
+=========================== ========================== =====================================
+Configuration               RTL of ab8cfce             RTL of its parent
+=========================== ========================== =====================================
+``hapuku_dsp``              PASS, bench 14 of 14       FAIL, bench 12 of 14: ring_rate and
+                                                       lock_frame
+``hapuku_dsp_final``        PASS, bench 16 of 16       FAIL, 14 of 16: ring_rate, lock_frame
+``hapuku_dsp_48k``          PASS, bench 16 of 16       FAIL, 14 of 16: ring_rate, lock_frame
+``hapuku_dsp_final_r2``     PASS, bench 16 of 16       FAIL, 14 of 16: ring_rate,
+                                                       registers then lock_frame
+``hapuku_dsp_48k_r2``       PASS, bench 16 of 16       FAIL, 14 of 16: the same two
+``hapuku_dsp_final_r3``     PASS, bench 16 of 16       FAIL, 14 of 16: the same two
+=========================== ========================== =====================================
+
+On the parent's RTL every configuration stops at the same two lines (frame numbers
+differ between the configurations)::
+
+  BENCH FAIL: write in flight at a core reset in the ring cycle of word 9: op 01 address 819
+  got outcome 10 reason 1, expected 01 reason 0 (75281 ns, frame 808, core edge 9744)
+  BENCH FAIL: lock frame 176: frame 4 from the lock launched master_bit 01, the model
+  started at the lock frame gives 00 (867739 ns, frame 436, core edge 117548)
+
+The first four frames from the lock agree with the model on the parent's RTL. Stem 0 does
+not read 0 in the lock frame there but the last word that its SRAM put out, which is a
+table read-back of the setup, and the buses first part at frame 4. In a copy of the bench
+with one read-back in place of sixteen they part at frame 1.
+
+The probe build of every configuration passes ring_rate with ``+sync_jitter`` 0 and 3 at
+ab8cfce. On the parent's RTL it fails in both, first at the existing ring resets::
+
+  BENCH FAIL: hapuku_tb.dut.slave.fifo_timing: full, result_valid, fifo_in_reset changed
+  to 3 between clock edges, 22.000 ns after the last one (56483 ns, frame 596, core edge 7197)
+
+With ``+max_errors=1000`` the base's run prints 101 failures: 47 of ``fifo_timing``, 33
+of ``result_steady``, 12 of ``command_timing`` (``cmd_valid`` cleared between ``clk``
+edges by a ring reset or a core reset), 2 of ``apply_timing``, 2 of ``enable_timing`` and
+the five status words of the core resets in the ring cycle of word 9. In the final
+revisions each gain write also opens its target's gate, so ``enable_timing`` fails 4
+times, and the grades fail 3 times in ``apply_timing`` and 6 times in ``enable_timing``.
 
 Every frame is known to be muted from a core reset, and from 24 cycles after an
 accepted write of ``MUTE`` = 1, until the bench sends a write of ``MUTE`` = 0. The
@@ -164,8 +295,10 @@ instance name, and S is printed at the start of the run.
 
 Both Gray pointer synchronizers take part in every transfer. A reset synchronizer
 takes part only when the release comes from the other domain's port, which happens
-to the FIFO resets. Each reset port is timed against its own clock (2.6 ns and
-18 ns of outside delay), so its release never falls into the recovery window of
+to the FIFO resets. These are ``flush_sync`` instances, whose first stage is delayed
+(``flush_delay``), and the ``reset_sync`` of each port then has nothing to delay. Each
+reset port is timed against its own clock (2.6 ns and 18 ns of outside delay), so its
+release never falls into the recovery window of
 its own domain's synchronizer. A first version of the model also delayed those
 releases. The ``ring_reset`` run then failed for seeds 1, 5, 8, 10 and 12, because
 the ring side was still in reset for the write sent in the first ring cycle after
@@ -179,12 +312,15 @@ them passes.
 ================ ========== ==================================== ===============
 Run              Seeds      Transfers delayed                    Longest answer
 ================ ========== ==================================== ===============
-``ring_rate``    1 to 12    202 to 224 of 434                    7
-``ring_reset``   1 to 12    2,135 to 2,212 of 4,333              7
-``core_reset``   1 to 12    4,280 to 4,397 of 8,636              7
-other six runs   1 and 2    about half of each run's transfers   7
-all nine runs    none       none                                 6
+``ring_rate``    1 to 12    300 to 327 of 636                    7
+``ring_reset``   1 to 12    2,134 to 2,213 of 4,334              7
+``core_reset``   1 to 12    4,282 to 4,398 of 8,638              7
+other seven runs 1 and 2    about half of each run's transfers   7
+all ten runs     none       none                                 6
 ================ ========== ==================================== ===============
+
+These are the runs at ab8cfce, with ``flush_delay`` on the two ``flush_sync``
+instances. The ring_rate run is longer than before by the resets between clock edges.
 
 The longest answer is counted in ring cycles from the push of a packet into an
 empty FIFO to the first cycle with ``result_valid`` high. Word 9 of a write, and
@@ -262,8 +398,9 @@ Revision 2 of the final revision and of the speed grade (``hapuku_dsp_final_r2``
 ``hapuku_dsp_48k_r2``) adds the read-only RAMP bit of ``STATUS`` and revision 2 in
 ``INFO`` (crossfade document, Ramp status). Its patch, ``eco/ramp_status.patch``, changes
 the bench, the model and the case generator along with the RTL, and the copy's
-``design.json`` adds a twelfth run, ``ramp_status``. Sign-off's bench check takes at most
-twelve runs, so a further run would have to join one of these.
+``design.json`` adds a thirteenth run, ``ramp_status``. Sign-off's bench check takes at most
+twelve runs, so ``eco/lock_frame_r2.patch`` makes lock_frame follow ``registers`` in the same
+simulation (The lock frame, above), and a further run would also have to join one of these.
 
 In the patched bench ``check_info`` expects revision 2. Every ``STATUS`` check of the older
 runs now judges RAMP as 0 while the bench's register model has each target equal to its

@@ -79,7 +79,7 @@ signoff-48k: grade-gds $(BUILD)/final/$(DESIGN).gds
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) $(GRADE_CHECKS) $(check) &&) true
 	$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) BASE_DB=$(BUILD)/final/$(DESIGN).odb \
 	  FINAL_DB=$(GRADE_BUILD)/final/$(DESIGN).odb CHECKS=$(GRADE_BUILD)/checks check-frozen
-	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k $(SIGNOFF_FLAGS)
 
 clean-48k:
 	rm -rf $(GRADE_BUILD)

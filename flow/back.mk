@@ -70,7 +70,7 @@ signoff: signoff-base signoff-final signoff-48k
 
 signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) $(check) &&) true
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 clean_back:
 	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(BUILD)/views

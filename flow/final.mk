@@ -81,7 +81,7 @@ signoff-final: final-gds $(BUILD)/final/$(DESIGN).gds
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) $(FINAL_CHECKS) $(check) &&) true
 	$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) BASE_DB=$(BUILD)/final/$(DESIGN).odb \
 	  FINAL_DB=$(FINAL_BUILD)/final/$(DESIGN).odb check-frozen
-	signoff run $(FINAL_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final
+	signoff run $(FINAL_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final $(SIGNOFF_FLAGS)
 
 clean-final:
 	rm -rf $(FINAL_BUILD)

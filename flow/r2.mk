@@ -20,7 +20,7 @@ final-r2-source: $(R2_SOURCE)/$(DESIGN)_final.json
 grade-r2-source: $(GRADE_R2_SOURCE)/$(DESIGN)_48k.json
 
 # patched copies
-R2_INPUTS := eco/crossfade.patch eco/ramp_status.patch scripts/r2_apply.sh \
+R2_INPUTS := eco/crossfade.patch eco/ramp_status.patch eco/lock_frame_r2.patch scripts/r2_apply.sh \
   $(sort $(shell find rtl tb model tests doc design.json -type f ! -name '*.pyc'))
 
 $(R2_BUILD)/source.md5: FORCE
@@ -141,13 +141,13 @@ signoff-final-r2: final-r2 views-final-r2 $(BUILD)/final/$(DESIGN).gds
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) $(R2_CHECKS) $(check) &&) true
 	$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) BASE_DB=$(BUILD)/final/$(DESIGN).odb \
 	  FINAL_DB=$(R2_BUILD)/final/$(DESIGN).odb CHECKS=$(R2_BUILD)/checks check-frozen
-	signoff run $(R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final_r2
+	signoff run $(R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final_r2 $(SIGNOFF_FLAGS)
 
 signoff-48k-r2: grade-r2 views-48k-r2 $(BUILD)/final/$(DESIGN).gds
 	$(foreach check,$(OWN_CHECKS),$(MAKE) -f $(OWN_CHECKS_MAKEFILE) $(GRADE_R2_CHECKS) $(check) &&) true
 	$(MAKE) -f $(OWN_CHECKS_MAKEFILE) BUILD=$(BUILD) BASE_DB=$(BUILD)/final/$(DESIGN).odb \
 	  FINAL_DB=$(GRADE_R2_BUILD)/final/$(DESIGN).odb CHECKS=$(GRADE_R2_BUILD)/checks check-frozen
-	signoff run $(GRADE_R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k_r2
+	signoff run $(GRADE_R2_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_48k_r2 $(SIGNOFF_FLAGS)
 
 # `make -j2 signoff` signs off the two revisions 2 as well.
 signoff: signoff-final-r2 signoff-48k-r2

@@ -20,7 +20,7 @@ final-r3-source: $(R3_SOURCE)/$(DESIGN)_final.json
 final-r3-synth: $(R3_BUILD)/synth/$(DESIGN).v
 
 # patched copy
-R3_INPUTS := eco/crossfade.patch eco/ramp_status.patch eco/ramp_done.patch scripts/r3_apply.sh \
+R3_INPUTS := eco/crossfade.patch eco/ramp_status.patch eco/ramp_done.patch eco/lock_frame_r3.patch scripts/r3_apply.sh \
   $(sort $(shell find rtl tb model tests doc design.json -type f ! -name '*.pyc'))
 
 $(R3_BUILD)/source.md5: FORCE
@@ -117,4 +117,6 @@ signoff-final-r3: final-r3 views-final-r3 $(BUILD)/final/$(DESIGN).gds
 	DATABASE=$(R3_BUILD)/final/$(DESIGN).odb openroad -no_init -no_splash -exit scripts/spare_spread.tcl
 	signoff run $(R3_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_final_r3
 
-signoff: signoff-final-r2-spares signoff-final-r3
+# The spares stage and this metal-only stage last ran on the layouts of commit
+# 7bcc2a7 and are not part of `make signoff`: the final revision 2 has been laid
+# out again since, and neither has been redone on it.

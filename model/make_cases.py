@@ -484,6 +484,59 @@ def check_overload(name, plan):
                                      % (name, stream, bus, late[:1]))
 
 
+# lock_frame: MUTE cleared before the lock, every stem at -1, stem 0 to the left bus and
+# stem 1 to the right bus at unity gain
+LOCK_FRAMES = 256
+LOCK_GAIN = 0x10000
+
+
+def lock_frame_stream(sections, tables, first_left_gain):
+    """Outputs from the lock frame on, with the left gain of stem 0 in frame 0 given apart."""
+    model = HapukuModel(sections)
+    for address in range(2048):
+        model.load_table_word(address, tables[address])
+    model.write(ADDR_GAIN + 3, LOCK_GAIN)
+    model.write(ADDR_GAIN + 0, first_left_gain)
+    outputs = [model.step(0, False)]
+    first = (list(model.fir), model.mix)
+    model.write(ADDR_GAIN + 0, LOCK_GAIN)
+    for _ in range(LOCK_FRAMES - 1):
+        outputs.append(model.step(0, False))
+    return outputs, first
+
+
+def build_lock_frame(sections, tables, output):
+    outputs, (fir, mix) = lock_frame_stream(sections, tables, LOCK_GAIN)
+    if fir != [-(1 << 22)] * 8 or mix != (-(1 << 22), -(1 << 22)):
+        raise SystemExit("lock_frame: frame 0 gives FIR %s and bus inputs %s, not -2^22"
+                         % (fir, mix))
+    if outputs[0][:2] != (0, 0) or any(frame[2] or frame[3] for frame in outputs):
+        raise SystemExit("lock_frame: the first output is %s, or the model clips" % (outputs[0],))
+
+    # A lock frame that loses stem 0 feeds 0 to the left bus; the case must tell.
+    lost, _ = lock_frame_stream(sections, tables, 0)
+    if lost[0][0] == outputs[0][0]:
+        raise SystemExit("lock_frame: a left bus input of 0 in frame 0 gives the same first bit")
+
+    params = [0] * PARAM_WORDS
+    params[P_SECTIONS] = sections
+    params[P_STEM_FRAMES] = STEM_FRAMES
+    params[P_MAGIC] = MAGIC
+    params[P_SCRAMBLE] = SCRAMBLE
+    frames = bring_up_frames(sections) + setup_frames(sections, 2048, 4) + LOCK_FRAMES + 60
+    params[P_WATCHDOG] = int(frames * FRAME_NS * 1.5 + 200_000)
+    params[P_RUN] = LOCK_FRAMES
+    bits = [0] * (LOCK_FRAMES // 16)
+    for frame, (left, right, _, _) in enumerate(outputs):
+        bits[frame // 16] |= (int(left) | (int(right) << 1)) << (2 * (frame % 16))
+
+    folder = os.path.join(output, "lock_frame")
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "params.hex"), params)
+    write_hex(os.path.join(folder, "expect.hex"), bits)
+    print("%-14s %6d expected-stream words, from the lock frame" % ("lock_frame", len(bits)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--sections", type=int, default=None,
@@ -510,6 +563,8 @@ def main():
             continue
         words = build_run(name, plan, sections, stems, tables_real, tables_wide, arguments.output)
         print("%-14s %6d expected-stream words, %d epochs" % (name, words, len(plan["epochs"])))
+    if not arguments.only or "lock_frame" in arguments.only:
+        build_lock_frame(sections, tables_real, arguments.output)
 
 
 if __name__ == "__main__":

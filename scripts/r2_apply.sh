@@ -1,8 +1,10 @@
 #!/bin/sh
 # Builds the final revision 2's sources in a copy: the repository's sources
-# with eco/crossfade.patch and then eco/ramp_status.patch applied, a design
-# description that names the copy's files from the project root, and the bench
-# cases written again. Usage: scripts/r2_apply.sh TARGET, from the project root.
+# with eco/crossfade.patch and then eco/ramp_status.patch applied, and
+# eco/lock_frame_r2.patch, which moves lock_frame behind registers to keep the
+# bench at twelve runs, a design description that names the copy's files from
+# the project root, and the bench cases written again. Usage:
+# scripts/r2_apply.sh TARGET, from the project root.
 #
 # The description keeps the final revision's file name (hapuku_dsp_final.json),
 # so that scripts/grade_apply.sh makes the grade's revision 2 from this copy as
@@ -16,6 +18,7 @@ mkdir -p "$target"
 cp -r rtl tb model tests doc design.json "$target"/
 patch -d "$target" -p1 --no-backup-if-mismatch < eco/crossfade.patch
 patch -d "$target" -p1 --no-backup-if-mismatch < eco/ramp_status.patch
+patch -d "$target" -p1 --no-backup-if-mismatch < eco/lock_frame_r2.patch
 
 # design description for sign-off, as scripts/eco_apply.sh writes it
 python3 - "$target" <<'PYTHON'

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Builds the final revision 3's sources in a copy: the repository's sources
 # with eco/crossfade.patch, eco/ramp_status.patch and then eco/ramp_done.patch
-# applied, a design description that names the copy's files from the project
-# root, and the bench cases written again. Usage: scripts/r3_apply.sh TARGET,
-# from the project root.
+# applied, and eco/lock_frame_r3.patch, which moves lock_frame behind
+# registers to keep the bench at twelve runs, a design description that names
+# the copy's files from the project root, and the bench cases written again.
+# Usage: scripts/r3_apply.sh TARGET, from the project root.
 #
 # The description keeps the final revision's file name (hapuku_dsp_final.json),
 # as scripts/r2_apply.sh does.
@@ -17,6 +18,7 @@ cp -r rtl tb model tests doc design.json "$target"/
 patch -d "$target" -p1 --no-backup-if-mismatch < eco/crossfade.patch
 patch -d "$target" -p1 --no-backup-if-mismatch < eco/ramp_status.patch
 patch -d "$target" -p1 --no-backup-if-mismatch < eco/ramp_done.patch
+patch -d "$target" -p1 --no-backup-if-mismatch < eco/lock_frame_r3.patch
 
 # design description for sign-off, as scripts/eco_apply.sh writes it
 python3 - "$target" <<'PYTHON'

@@ -123,6 +123,57 @@ module reset_delay (
 
 endmodule
 
+// Late release of a FIFO flush synchronizer
+// The same model for the first stage of flush_sync, whose input is the AND of both reset
+// ports. Its second stage follows one edge later.
+module flush_delay (
+  input logic clk,
+  input logic arst_n,
+  input logic seen_n
+);
+
+  int unsigned state = 0;
+  bit late = 1'b0;
+  bit core_domain = 1'b0;
+  bit from_core_port = 1'b0;
+  realtime last_edge = 0.0;
+  realtime core_release = -1.0;
+
+  initial begin
+    state = probe_random::start($sformatf("%m"));
+    hapuku_tb.probe_synchronizers++;
+  end
+
+  always @(posedge hapuku_tb.rst_n) begin
+    core_release = $realtime;
+  end
+
+  always @(posedge arst_n) begin
+    #0;
+    from_core_port = $realtime == core_release;
+  end
+
+  always @(posedge clk) begin
+    if (last_edge > 0.0 && $realtime - last_edge < 20.0) begin
+      core_domain = 1'b1;
+    end
+    last_edge = $realtime;
+    if (state != 0 && arst_n === 1'b1 && seen_n === 1'b0 && !late && from_core_port != core_domain) begin
+      hapuku_tb.sync_transfers++;
+      if (probe_random::pick(state)) begin
+        hapuku_tb.sync_late++;
+        late = 1'b1;
+        force flush_sync.seen_n = 1'b0;
+        #0.001;
+        release flush_sync.seen_n;
+      end
+    end else begin
+      late = 1'b0;
+    end
+  end
+
+endmodule
+
 // SRAM enables while muted
 // While the bench knows every frame to be muted, a table is enabled only for a ring access,
 // which takes one cycle of one SRAM and comes at most once a frame.
@@ -266,6 +317,133 @@ module answer_time (
 
 endmodule
 
+// Signals that cross no reset between edges
+// Each side of the command FIFO must see the other side's reset only at its own clock
+// edges. A change of the value must fall in the time step of a rising edge of clk, and is
+// judged while active is high and the bench has armed its checks.
+module edge_check #(
+  parameter int    WIDTH = 1,
+  parameter string WHAT = ""
+) (
+  input logic             clk,
+  input logic             active,
+  input logic [WIDTH-1:0] value
+);
+
+  realtime last_edge = -1.0;
+
+  initial begin
+    hapuku_tb.probe_edges++;
+  end
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(value) begin
+    if (hapuku_tb.outputs_armed && active === 1'b1 && $realtime != last_edge) begin
+      hapuku_tb.fail($sformatf("%m: %s changed to %h between clock edges, %.3f ns after the last one",
+                               WHAT, value, $realtime - last_edge));
+    end
+  end
+
+endmodule
+
+// Clock gates of the core registers
+// Only the gates inside core_regs are judged, while the core is out of reset.
+module gate_enable_check (
+  input logic clk,
+  input logic enable
+);
+
+  string name;
+  bit judged;
+
+  initial begin
+    name = $sformatf("%m");
+    judged = name.substr(0, 22) == "hapuku_tb.dut.registers";
+  end
+
+  edge_check #(.WHAT("clock gate enable")) timing (
+    .clk(clk),
+    .active(judged && hapuku_tb.dut.registers.rst_n),
+    .value(enable)
+  );
+
+endmodule
+
+// Result seen by the ring side
+// The ring side reads the result while result_valid is high, so the result may change
+// only while it is low, or in the time step in which it rises.
+module result_steady_check (
+  input logic        result_valid,
+  input logic [1:0]  result_status,
+  input logic [3:0]  result_reason,
+  input logic [31:0] result_data
+);
+
+  realtime valid_change = -1.0;
+  realtime result_change = -1.0;
+
+  always @(result_valid) begin
+    valid_change = $realtime;
+  end
+
+  always @(result_status or result_reason or result_data) begin
+    result_change = $realtime;
+    #0.001;
+    if (hapuku_tb.outputs_armed && result_valid === 1'b1 && valid_change < result_change) begin
+      hapuku_tb.fail($sformatf("result changed to status %b reason %0d data %h while result_valid was high",
+                               result_status, result_reason, result_data));
+    end
+  end
+
+endmodule
+
+// Resets that find an entry waiting
+// Counts the resets asserted while cmd_valid is high, so a run can show that it reached
+// the window.
+module flush_window_count (
+  input logic cmd_valid
+);
+
+  always @(negedge hapuku_tb.rst_n or negedge hapuku_tb.ring_rst_n) begin
+    if (cmd_valid === 1'b1) begin
+      hapuku_tb.resets_with_entry++;
+    end
+  end
+
+endmodule
+
+// FIFO flush releases
+// Both outputs of a flush synchronizer may fall at any time, but they rise only at
+// an edge of its own clock.
+module flush_release_check (
+  input logic clk,
+  input logic scan_mode,
+  input logic pointer_rst_n,
+  input logic rst_n
+);
+
+  realtime last_edge = -1.0;
+
+  initial begin
+    hapuku_tb.probe_edges++;
+  end
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(posedge pointer_rst_n or posedge rst_n) begin
+    if (hapuku_tb.outputs_armed && scan_mode === 1'b0 && $realtime != last_edge) begin
+      hapuku_tb.fail($sformatf("%m: flush released between clock edges, %.3f ns after the last one",
+                               $realtime - last_edge));
+    end
+  end
+
+endmodule
+
 bind sync_2ff sync_delay #(.WIDTH(WIDTH)) delay (.clk(clk), .rst_n(rst_n), .d(d), .meta(meta));
 bind reset_sync reset_delay delay (.clk(clk), .arst_n(arst_n), .stages(stages));
 bind RM_IHPSG13_1P_256x32_c2_bm_bist table_enable_check enable_check (.A_CLK(A_CLK), .A_MEN(A_MEN));
@@ -289,3 +467,28 @@ bind core_regs active_reset_check active_check (
   .coef_active(coef_active),
   .shift_active(shift_active)
 );
+bind flush_sync flush_delay flush_delay (.clk(clk), .arst_n(arst_n), .seen_n(seen_n));
+bind ring_bridge edge_check #(.WIDTH(1 + 1 + 12 + 32), .WHAT("command")) command_timing (
+  .clk(clk),
+  .active(1'b1),
+  .value({cmd_valid, cmd_write, cmd_addr, cmd_wdata})
+);
+bind ring_bridge flush_window_count flush_window (.cmd_valid(cmd_valid));
+bind core_regs edge_check #(.WIDTH(4), .WHAT("apply, write_accepted, table_write, table_read")) apply_timing (
+  .clk(clk),
+  .active(rst_n),
+  .value({apply, write_accepted, table_write, table_read})
+);
+bind clock_gate gate_enable_check enable_timing (.clk(clk), .enable(enable));
+bind ring_slave edge_check #(.WIDTH(3), .WHAT("full, result_valid, fifo_in_reset")) fifo_timing (
+  .clk(ring_clk),
+  .active(1'b1),
+  .value({full, result_valid, fifo_in_reset})
+);
+bind ring_slave result_steady_check result_steady (
+  .result_valid(result_valid),
+  .result_status(result_status),
+  .result_reason(result_reason),
+  .result_data(result_data)
+);
+bind flush_sync flush_release_check release_check (.clk(clk), .scan_mode(scan_mode), .pointer_rst_n(pointer_rst_n), .rst_n(rst_n));

@@ -419,6 +419,8 @@ module hapuku_tb;
   int sync_transfers = 0;
   int sync_late = 0;
   int answer_cycles = 0;
+  int probe_edges = 0;
+  int resets_with_entry = 0;
 
   always @(negedge clk) begin
     if (mute_settle > 0) begin
@@ -439,11 +441,11 @@ module hapuku_tb;
     int seed;
     seed = 0;
     void'($value$plusargs("sync_jitter=%d", seed));
-    if (probe_tables + probe_results + probe_actives + probe_synchronizers == 0) begin
+    if (probe_tables + probe_results + probe_actives + probe_synchronizers + probe_edges == 0) begin
       note("probes: none bound, ports only");
     end else begin
-      note($sformatf("probes: %0d SRAM enables, %0d result registers, %0d active EQ sets, %0d synchronizers",
-                     probe_tables, probe_results, probe_actives, probe_synchronizers));
+      note($sformatf("probes: %0d SRAM enables, %0d result registers, %0d active EQ sets, %0d synchronizers, %0d edge checks",
+                     probe_tables, probe_results, probe_actives, probe_synchronizers, probe_edges));
     end
     if (seed != 0 && probe_synchronizers == 0) begin
       note($sformatf("synchronizer delay seed %0d has no synchronizer to act on in this build", seed));
@@ -1282,11 +1284,24 @@ module hapuku_tb;
     if (answer_cycles > 0) begin
       note($sformatf("longest answer: %0d ring cycles after the push, word 9 needs it by 7", answer_cycles));
     end
+    if (resets_with_entry > 0) begin
+      note($sformatf("resets asserted with an entry waiting for its apply edge: %0d", resets_with_entry));
+    end
     if (latency_measured >= 0) begin
       $display("FIGURE latency_cycles %0d", latency_measured);
     end
     $display("FIGURE eq_sections %0d", sections);
     $display("FIGURE cycles_per_frame %0d", max_spacing);
+  endtask
+
+  task automatic bench_verdict();
+    print_figures();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d error(s)", errors);
+    end
+    $finish;
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1616,6 +1631,243 @@ module hapuku_tb;
     silence_start();
   endtask
 
+  // ------------------------------------------------------------------------------------------
+  // Lock frame
+  // ------------------------------------------------------------------------------------------
+
+  localparam logic [31:0] LOCK_GAIN = 32'h0001_0000;
+
+  logic [31:0] lock_params [PARAM_WORDS];
+
+  // MUTE is cleared before the lock, so the lock frame itself is the first unmuted frame
+  // and both buses must follow the model from it, with no candidate frames. The run reads
+  // its own case folder, so it can also follow another run.
+  task automatic run_lock_frame();
+    string folder;
+    int frames;
+    int lock;
+    int launch;
+    logic [1:0] expected;
+    folder = {cases_root, "lock_frame/"};
+    $readmemh({folder, "params.hex"}, lock_params);
+    if (lock_params[P_MAGIC] != CASE_MAGIC || int'(lock_params[P_SECTIONS]) != sections) begin
+      fail($sformatf("no case files for lock_frame with %0d EQ sections in %s", sections, folder));
+      return;
+    end
+    frames = int'(lock_params[P_RUN]);
+    $readmemh({folder, "expect.hex"}, expect_words);
+    for (int index = 0; index < STEM_WORDS; index++) begin
+      stem_words[index] = 32'h0;
+    end
+
+    // both resets, the stems held back
+    ring_drain();
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    awaiting_lock = 1'b0;
+    first_launch_edge = -1;
+    silence_on = 1'b0;
+    stems_on = 1'b0;
+    ring_reset_assert();
+    wait_ring_cycles(3);
+    core_reset_release();
+    ring_reset_release();
+
+    // tables, stem 0 to the left bus and stem 1 to the right, MUTE cleared
+    load_tables(TABLES_REAL);
+    write_register(ADDR_GAIN + 0, LOCK_GAIN);
+    model_write(ADDR_GAIN + 0, LOCK_GAIN);
+    write_register(ADDR_GAIN + 3, LOCK_GAIN);
+    model_write(ADDR_GAIN + 3, LOCK_GAIN);
+    check_register(ADDR_GAIN + 0, LOCK_GAIN, "gain of stem 0 left before the lock");
+    check_register(ADDR_GAIN + 3, LOCK_GAIN, "gain of stem 1 right before the lock");
+    write_register(ADDR_CONTROL, 32'h0);
+    check_register(ADDR_CONTROL, 32'h2, "CONTROL with MUTE cleared before the lock");
+
+    // every stem at -1 from the lock frame on
+    lock = frame_count;
+    stems_on = 1'b1;
+    wait_frame(lock + frames + 3);
+    check_launch_phase();
+    launch = launch_after(e0_edge[lock] + latency_expected - 1);
+    if (launch + frames > launch_count || launch_edge[launch] != e0_edge[lock] + latency_expected) begin
+      fail($sformatf("lock frame %0d: no launch at its edge E%0d", lock, latency_expected));
+      return;
+    end
+    latency_measured = latency_expected;
+    for (int frame = 0; frame < frames; frame++) begin
+      expected = expect_words[frame / 16][2 * (frame % 16) +: 2];
+      if (launch_bits[launch + frame] !== expected) begin
+        fail($sformatf("lock frame %0d: frame %0d from the lock launched master_bit %b, the model started at the lock frame gives %b",
+                       lock, frame, launch_bits[launch + frame], expected));
+        break;
+      end
+    end
+    note($sformatf("lock frame %0d: %0d frames compared from the lock on both buses", lock, frames));
+    write_register(ADDR_CONTROL, 32'h1);
+  endtask
+
+  bit lock_frame_request = 1'b0;
+
+  initial begin : lock_frame_server
+    wait (lock_frame_request);
+    run_lock_frame();
+    lock_frame_request = 1'b0;
+  end
+
+  // ------------------------------------------------------------------------------------------
+  // Resets between clock edges
+  // ------------------------------------------------------------------------------------------
+
+  realtime last_clk_rise = 0.0;
+  realtime last_ring_rise = 0.0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    last_ring_rise = $realtime;
+  end
+
+  function automatic real edge_distance(real time_ns, real last_rise, real half_period);
+    real phase;
+    phase = (time_ns - last_rise) - half_period * $floor((time_ns - last_rise) / half_period);
+    return phase < half_period - phase ? phase : half_period - phase;
+  endfunction
+
+  // Asserts rst_n (core) or ring_rst_n at the given time, moved on by 0.5 ns while it lies
+  // within 0.3 ns of an edge of either clock.
+  task automatic reset_at(input bit core, input real time_ns);
+    while (edge_distance(time_ns, last_clk_rise, clk_period_ns / 2.0) < 0.3
+           || edge_distance(time_ns, last_ring_rise, ring_period_ns / 2.0) < 0.3) begin
+      time_ns += 0.5;
+    end
+    #(time_ns - $realtime);
+    if (core) begin
+      rst_n = 1'b0;
+      awaiting_lock = 1'b0;
+      first_launch_edge = -1;
+      silence_on = 1'b0;
+    end else begin
+      ring_rst_n = 1'b0;
+      transmit_queue.delete();
+      transmit_position = transmit_request.words;
+    end
+  endtask
+
+  task automatic reset_recover(input bit core);
+    if (core) begin
+      wait_ring_cycles(4);
+      core_reset_release();
+      wait_frame(frame_count + 6);
+      silence_start();
+      check_launch_phase();
+    end else begin
+      wait_ring_cycles(3);
+      ring_reset_release();
+      wait_ring_cycles(2);
+      wait_frame(frame_count + 4);
+    end
+  endtask
+
+  // returns just after the rising ring edge that takes the given word of the packet
+  task automatic wait_word_edge(input int id, input int word);
+    do begin
+      @(posedge ring_clk);
+    end while (!(transmit_request.id == id && transmit_position > word));
+    #0.05;
+  endtask
+
+  // A gain write is pushed at word 2 and waits for the apply edge E4 once cmd_valid has
+  // risen, which is at most four clk edges after the push. A reset is asserted in that wait,
+  // at an offset after a clk edge (ring reset) or after a ring edge (core reset). A ring
+  // reset goes into the first clk cycle of the wait, or with late into the cycle that ends
+  // at the apply edge. An attempt whose wait is too short is let through and made again.
+  task automatic reset_with_entry(input bit core, input real offset, input bit late, input int gain);
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    int id;
+    int phase;
+    int waiting;
+    real time_ns;
+    real apply_ns;
+    addr = ADDR_GAIN + 12'(gain);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      old_value = gain_value[gain];
+      new_value = ~old_value & 32'h0003_ffff;
+      ring_push(OP_WRITE, addr, new_value, id);
+      wait_word_edge(id, 2);
+      repeat (4) @(posedge clk);
+      #0.05;
+      phase = (edge_count - e0_edge[frame_count - 1] + 120) % 12;
+      apply_ns = last_clk_rise + clk_period_ns * ((4 - phase + 12) % 12);
+      if (core) begin
+        time_ns = last_ring_rise + offset;
+        if (time_ns < $realtime) begin
+          time_ns += ring_period_ns;
+        end
+      end else begin
+        time_ns = (late ? apply_ns - clk_period_ns : last_clk_rise) + offset;
+      end
+      if (phase != 4 && time_ns < apply_ns - 0.5) begin
+        waiting = resets_with_entry;
+        reset_at(core, time_ns);
+        #0.05;
+        if (probe_edges > 0 && resets_with_entry == waiting) begin
+          fail($sformatf("reset %.1f ns after an edge found no entry waiting (phase %0d)", offset, phase));
+        end
+        if (core) begin
+          expect_outcome(id, REFUSED, REASON_CORE_RESET, $sformatf("write waiting for its apply edge at a core reset %.1f ns after a ring edge", offset));
+          reset_recover(core);
+          check_register(addr, 32'h0, "gain after a core reset with the write waiting");
+        end else begin
+          reset_recover(core);
+          read_register(addr, value);
+          if (value !== old_value && value !== new_value) begin
+            fail($sformatf("ring reset %.1f ns after a clk edge with a write waiting: register %h reads %h, old %h, new %h",
+                           offset, addr, value, old_value, new_value));
+          end
+          model_write(addr, value);
+        end
+        return;
+      end
+      expect_outcome(id, ACCEPTED, 4'd0, "gain write let through");
+      model_write(addr, new_value);
+    end
+    fail($sformatf("no write found waiting long enough for a reset %.1f ns after an edge", offset));
+  endtask
+
+  // A reset in the ring cycle that sends word 9 of an answered write (earlier 0), or that
+  // many ring cycles before it. A core reset in that cycle leaves the core's answer, an
+  // earlier one refuses the write with reason 1. After a ring reset the write stays applied.
+  task automatic reset_at_status(input bit core, input real offset, input int earlier, input int gain);
+    logic [11:0] addr;
+    logic [31:0] new_value;
+    int id;
+    addr = ADDR_GAIN + 12'(gain);
+    new_value = ~gain_value[gain] & 32'h0003_ffff;
+    ring_push(OP_WRITE, addr, new_value, id);
+    wait_word_edge(id, 8 - earlier);
+    reset_at(core, last_ring_rise + offset);
+    if (core) begin
+      if (earlier == 0) begin
+        expect_outcome(id, ACCEPTED, 4'd0, $sformatf("a core reset %.1f ns into the ring cycle that sends word 9", offset));
+      end else begin
+        expect_outcome(id, REFUSED, REASON_CORE_RESET, $sformatf("a core reset %.1f ns into the ring cycle before word 9", offset));
+      end
+      reset_recover(core);
+      check_register(addr, 32'h0, "gain after a core reset at the status word");
+    end else begin
+      reset_recover(core);
+      model_write(addr, new_value);
+      check_register(addr, new_value, $sformatf("answered write after a ring reset %.1f ns into the ring cycle of word 9", offset));
+    end
+  endtask
+
   // a core reset taken at one frame phase, and register traffic before the next lock
   task automatic unlocked_window(input int phase);
     wait_phase(phase);
@@ -1643,6 +1895,11 @@ module hapuku_tb;
   task automatic run_ring_rate();
     int start;
     int id;
+    int position;
+    int flight_words [4] = '{3, 6, 8, 9};
+    real clk_offsets [4] = '{0.9, 2.6, 4.3, 6.1};
+    real ring_offsets [4] = '{3.1, 11.7, 24.3, 33.9};
+    real status_ring_offsets [3] = '{5.3, 17.9, 29.6};
     logic [31:0] value;
     logic [31:0] old_value [10];
     logic [31:0] new_value [10];
@@ -1731,8 +1988,11 @@ module hapuku_tb;
       model_write(addr, value);
     end
 
-    // a core reset with a write in flight
-    for (int position = 3; position < 10; position += 3) begin
+    // a core reset with a write in flight, 3 ns after the ring edge that drives word 3, 6, 8 or 9
+    // The ring side takes the reset at its next rising edge. Word 9 leaves at that edge, so
+    // a reset in its own ring cycle still sends the core's answer.
+    foreach (flight_words[index]) begin
+      position = flight_words[index];
       ring_push(OP_WRITE, ADDR_GAIN + 12'(position), 32'h0000_7777 + 32'(position), id);
       while (!(transmit_request.id == id && transmit_position >= position)) begin
         @(posedge ring_clk);
@@ -1743,7 +2003,11 @@ module hapuku_tb;
       awaiting_lock = 1'b0;
       first_launch_edge = -1;
       silence_on = 1'b0;
-      expect_outcome(id, REFUSED, REASON_CORE_RESET, $sformatf("write in flight at a core reset at word %0d", position));
+      if (position == 9) begin
+        expect_outcome(id, ACCEPTED, 4'd0, "write in flight at a core reset in the ring cycle of word 9");
+      end else begin
+        expect_outcome(id, REFUSED, REASON_CORE_RESET, $sformatf("write in flight at a core reset at word %0d", position));
+      end
       wait_ring_cycles(4);
       core_reset_release();
       wait_frame(frame_count + 6);
@@ -1759,6 +2023,24 @@ module hapuku_tb;
     unlocked_window(0);
     unlocked_window(launch_phase % 12);
     check_reset_values("after locks with register traffic before them");
+
+    // resets between clock edges, with an entry waiting for its apply edge and with the
+    // status word of an answered write on its way out
+    foreach (clk_offsets[index]) begin
+      reset_with_entry(1'b0, clk_offsets[index], index >= 2, 4 + index);
+    end
+    foreach (ring_offsets[index]) begin
+      reset_with_entry(1'b1, ring_offsets[index], 1'b0, 8 + index);
+    end
+    foreach (ring_offsets[index]) begin
+      reset_at_status(1'b1, ring_offsets[index], 0, 4 + index);
+    end
+    reset_at_status(1'b1, ring_offsets[1], 1, 8);
+    reset_at_status(1'b1, ring_offsets[3], 1, 9);
+    foreach (status_ring_offsets[index]) begin
+      reset_at_status(1'b0, status_ring_offsets[index], 0, 12 + index);
+    end
+    check_all_settings("after the resets between clock edges");
   endtask
 
   // randomized register traffic while muted
@@ -1992,6 +2274,15 @@ module hapuku_tb;
     launch_phase = latency_expected % 12 == 0 ? 12 : latency_expected % 12;
     reset_register_model();
     note($sformatf("test %s, clk %.4f ns, ring_clk %.1f ns, %0d EQ sections", test_name, clk_period_ns, ring_period_ns, sections));
+
+    // lock_frame is started here rather than from the list below, which each revision's
+    // patch rewrites
+    if (test_name == "lock_frame") begin
+      bring_up();
+      lock_frame_request = 1'b1;
+      wait (!lock_frame_request);
+      bench_verdict();
+    end
 
     bring_up();
     case (test_name)
