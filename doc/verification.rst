@@ -181,7 +181,6 @@ Probe                     Bound into             Rule or use
 ``flush_window``          ``ring_bridge``        counts resets asserted with ``cmd_valid`` high
 ``sync_delay``            ``sync_2ff``           random late capture (below)
 ``reset_delay``           ``reset_sync``         random late release (below)
-``flush_delay``           ``flush_sync``         random late release of the first stage (below)
 ``release_check``         ``flush_sync``         both outputs rise only at a rising edge of the
                                                  synchronizer's own clock (``scan_mode`` low)
 ========================= ====================== ===================================================

@@ -151,6 +151,28 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# A net that the ECO routes again could cross an SRAM on Metal5 and drop to
+# Metal4 inside its outline, onto its supply pins (run 143: up to 32 shorts on
+# the grade, with boxes of up to 10 um closed around them). The global route
+# gets no Metal5 over the SRAMs, and Metal4 is closed over them 1 um inside
+# their outlines, until the routing is done.
+set sram_blocks {}
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inset [ord::microns_to_dbu 1.0]
+  lappend sram_blocks [odb::dbObstruction_create $block $metal4 \
+    [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+  set_global_routing_region_adjustment [list \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
+    -layer Metal5 -adjustment 1.0
+}
+
 global_route -start_incremental
 
 # The repair estimates the nets it changes from their global routes. With
@@ -185,9 +207,17 @@ if {[file exists $build/droute/drc.rpt]} {
     }
   }
 }
+# One at a time: the incremental global route can refuse a removal whose net
+# it cannot join up again (GRT-0703), and that buffer then stays.
 if {[dict size $marked_buffers] > 0} {
-  puts "repair buffers on marked nets taken out: [dict keys $marked_buffers]"
-  remove_buffers {*}[dict keys $marked_buffers]
+  puts "repair buffers on marked nets: [dict keys $marked_buffers]"
+  foreach name [dict keys $marked_buffers] {
+    if {[catch {remove_buffers $name} message]} {
+      puts "repair buffer $name kept: $message"
+    } else {
+      puts "repair buffer $name taken out"
+    }
+  }
 }
 
 # The repair skips nets that case analysis holds constant, which left the scan
@@ -370,7 +400,7 @@ dict for {name pins} $after {
 # way (run 111: a Metal4 short with an SRAM's VDD pin, in both routings), so
 # the marker's box, widened by 1 um, is closed on its layer while the net is
 # routed again.
-proc marker_nets {report} {
+proc marker_nets {report {margin 1.0}} {
   set nets {}
   if {![file exists $report]} {
     return $nets
@@ -396,11 +426,23 @@ proc marker_nets {report} {
     set layer [$tech findLayer $layer_name]
     if {$signal && $layer ne "NULL"} {
       lappend ::marker_blocks [odb::dbObstruction_create $block $layer \
-        [ord::microns_to_dbu [expr {$x0 - 1.0}]] [ord::microns_to_dbu [expr {$y0 - 1.0}]] \
-        [ord::microns_to_dbu [expr {$x1 + 1.0}]] [ord::microns_to_dbu [expr {$y1 + 1.0}]]]
+        [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
+        [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
     }
   }
   return $nets
+}
+
+# A net whose wire is destroyed keeps its global route, so the router takes
+# the same way again. A net with a marker is also given a new global route:
+# one of its pins is taken off and put back, which makes the incremental
+# global route route it again.
+proc new_global_route {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 set ::marker_blocks {}
@@ -419,6 +461,7 @@ foreach name [dict keys $marker_nets] {
     odb::dbWire_destroy $wire
     incr touched
   }
+  new_global_route $net
 }
 puts "ECO: $touched nets to route again, [llength $clock_nets] of them clock nets: $clock_nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
@@ -433,19 +476,26 @@ foreach obstruction $::marker_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
-# one more round for nets that still have a marker
-set ::marker_blocks {}
-set marker_nets [marker_nets $out/drc.rpt]
-if {[dict size $marker_nets] > 0} {
-  puts "router markers of the ECO route: [dict size $marker_nets] nets, routed again"
+# more rounds for nets that still have a marker, each with wider boxes
+# closed around the markers (run 143: shorts with an SRAM's supply pins on
+# Metal4 came back with 1 um)
+foreach margin {1.0 4.0 10.0} {
+  set ::marker_blocks {}
+  set marker_nets [marker_nets $out/drc.rpt $margin]
+  if {[dict size $marker_nets] == 0} {
+    break
+  }
+  puts "router markers of the ECO route: [dict size $marker_nets] nets, routed again with $margin um boxes"
+  global_route -start_incremental
   foreach name [dict keys $marker_nets] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    new_global_route $net
   }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_markers.rpt
   detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
   foreach obstruction $::marker_blocks {
     odb::dbObstruction_destroy $obstruction
@@ -461,6 +511,9 @@ for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
     break
   }
   set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+}
+foreach obstruction $sram_blocks {
+  odb::dbObstruction_destroy $obstruction
 }
 set drc_count 0
 if {[file exists $out/drc.rpt]} {

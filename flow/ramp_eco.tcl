@@ -591,21 +591,25 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   dict set rows $row_y [list $row_x [[$row getSite] getWidth] [$row getSiteCount] [$row getOrient]]
 }
-set occupancy {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
-    continue
+proc scan_occupancy {} {
+  global block rows occupancy
+  set occupancy {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    set fill [string match sg13g2_fill_* [[$inst getMaster] getName]]
+    dict lappend occupancy $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName] $fill]
   }
-  lassign [$inst getLocation] x y
-  if {![dict exists $rows $y]} {
-    continue
+  dict for {y cells} $occupancy {
+    dict set occupancy $y [lsort -integer -index 0 $cells]
   }
-  set fill [string match sg13g2_fill_* [[$inst getMaster] getName]]
-  dict lappend occupancy $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName] $fill]
 }
-dict for {y cells} $occupancy {
-  dict set occupancy $y [lsort -integer -index 0 $cells]
-}
+scan_occupancy
 
 proc free_place {inst target_x target_y} {
   global rows occupancy
@@ -644,9 +648,8 @@ proc free_place {inst target_x target_y} {
   return $best
 }
 
-set removed_fill {}
-foreach inst $new_insts {
-  lassign [$inst getLocation] target_x target_y
+proc take_place {inst target_x target_y} {
+  global block occupancy removed_fill
   set place [free_place $inst $target_x $target_y]
   if {$place eq ""} {
     utl::error FLW 65 "no free sites near [$inst getName]"
@@ -658,7 +661,10 @@ foreach inst $new_insts {
     lassign $cell cx0 cx1 name fill
     if {$fill && $cx0 < $x1 && $cx1 > $x} {
       dict set removed_fill $name 1
-      odb::dbInst_destroy [$block findInst $name]
+      set fill_inst [$block findInst $name]
+      if {$fill_inst ne "NULL"} {
+        odb::dbInst_destroy $fill_inst
+      }
     } else {
       lappend kept $cell
     }
@@ -668,6 +674,12 @@ foreach inst $new_insts {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+set removed_fill {}
+foreach inst $new_insts {
+  lassign [$inst getLocation] target_x target_y
+  take_place $inst $target_x $target_y
 }
 puts "fill cells taken out: [dict size $removed_fill]"
 set locked {}
@@ -722,7 +734,35 @@ detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  # The stock repair legalizes its diodes among the locked cells and fails
+  # there (DPL-0036), so each diode takes the nearest sites that hold only
+  # fill, as the new cells did, and its net is routed again.
+  scan_occupancy
+  global_route -start_incremental
+  set diodes 0
+  set net_name ""
+  foreach line [split [exec cat $out/antenna.rpt] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} {
+      continue
+    }
+    if {![regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set net [find_net [string map {\\ ""} $net_name]]
+    set pin [[find_inst [string map {\\ ""} $inst_name]] findITerm $pin_name]
+    lassign [location $pin] pin_x pin_y
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ramp_eco_diode_${round}_$diodes]
+    [$diode findITerm A] connect $net
+    take_place $diode $pin_x $pin_y
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr diodes
+  }
+  puts "antenna diodes: $diodes"
+  global_connect
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_antenna.rpt
   detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
   set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 }

@@ -23,12 +23,12 @@ module reset_sync (
 endmodule
 
 // FIFO flush synchronizer
-// The first stage clears at once and remembers a reset that arrives while clk
-// is stopped; its output clears the Gray pointer that the other side copies. The
-// second stage has no asynchronous clear, so the flush of this side's own FIFO
-// registers asserts and releases only at clk edges, and nothing that those
-// registers reach sees the reset between edges. Both release at the second clk
-// edge after arst_n rises, as from reset_sync.
+// A reset synchronizer clears at once and remembers a reset that arrives while
+// clk is stopped; its output clears the Gray pointer copy that the other side
+// samples. One more flop, with no asynchronous clear, flushes this side's own
+// FIFO registers, so that flush asserts and releases only at clk edges and
+// nothing that those registers reach sees the reset between edges. It releases
+// one edge after the pointer copy.
 
 module flush_sync (
   input  logic clk,
@@ -38,23 +38,19 @@ module flush_sync (
   output logic rst_n
 );
 
-  logic seen_n;
   logic hold_n;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      seen_n <= 1'b0;
-    end else begin
-      seen_n <= 1'b1;
-    end
-  end
+  reset_sync pointer_reset (
+    .clk(clk),
+    .arst_n(arst_n),
+    .scan_mode(scan_mode),
+    .rst_n(pointer_rst_n)
+  );
 
   always_ff @(posedge clk) begin
-    hold_n <= seen_n;
+    hold_n <= pointer_rst_n;
   end
 
-  // scan needs the reset pin to reach the flops directly
-  assign pointer_rst_n = scan_mode ? arst_n : seen_n;
   assign rst_n = scan_mode ? arst_n : hold_n;
 
 endmodule

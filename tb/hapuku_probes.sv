@@ -123,57 +123,6 @@ module reset_delay (
 
 endmodule
 
-// Late release of a FIFO flush synchronizer
-// The same model for the first stage of flush_sync, whose input is the AND of both reset
-// ports. Its second stage follows one edge later.
-module flush_delay (
-  input logic clk,
-  input logic arst_n,
-  input logic seen_n
-);
-
-  int unsigned state = 0;
-  bit late = 1'b0;
-  bit core_domain = 1'b0;
-  bit from_core_port = 1'b0;
-  realtime last_edge = 0.0;
-  realtime core_release = -1.0;
-
-  initial begin
-    state = probe_random::start($sformatf("%m"));
-    hapuku_tb.probe_synchronizers++;
-  end
-
-  always @(posedge hapuku_tb.rst_n) begin
-    core_release = $realtime;
-  end
-
-  always @(posedge arst_n) begin
-    #0;
-    from_core_port = $realtime == core_release;
-  end
-
-  always @(posedge clk) begin
-    if (last_edge > 0.0 && $realtime - last_edge < 20.0) begin
-      core_domain = 1'b1;
-    end
-    last_edge = $realtime;
-    if (state != 0 && arst_n === 1'b1 && seen_n === 1'b0 && !late && from_core_port != core_domain) begin
-      hapuku_tb.sync_transfers++;
-      if (probe_random::pick(state)) begin
-        hapuku_tb.sync_late++;
-        late = 1'b1;
-        force flush_sync.seen_n = 1'b0;
-        #0.001;
-        release flush_sync.seen_n;
-      end
-    end else begin
-      late = 1'b0;
-    end
-  end
-
-endmodule
-
 // SRAM enables while muted
 // While the bench knows every frame to be muted, a table is enabled only for a ring access,
 // which takes one cycle of one SRAM and comes at most once a frame.
@@ -467,7 +416,6 @@ bind core_regs active_reset_check active_check (
   .coef_active(coef_active),
   .shift_active(shift_active)
 );
-bind flush_sync flush_delay flush_delay (.clk(clk), .arst_n(arst_n), .seen_n(seen_n));
 bind ring_bridge edge_check #(.WIDTH(1 + 1 + 12 + 32), .WHAT("command")) command_timing (
   .clk(clk),
   .active(1'b1),
