@@ -433,9 +433,10 @@ revisions 2 and revision 3.
        0x4000 and 0x8001.
      - high
      - Each side flushes its own FIFO registers at its own clock edges
-       through a flush synchronizer. Only the Gray pointer copies that the
-       other side samples clear at once (DR12). The result register has no
-       reset, and the ring side ends an answer during a flush itself.
+       through one flop behind the FIFO's reset synchronizer. Only the Gray
+       pointer copies that the other side samples clear at once (DR12). The
+       result register has no reset, and the ring side ends an answer during
+       a flush itself.
      - ``ring_rate`` in the probe build: resets between clock edges with an
        entry waiting and while word 9 passes, and the edge probes on the
        command, apply, gate enable and ring-side signals

@@ -392,3 +392,60 @@ CI run times
 On a clean clone with an empty HOME it took 4 minutes 58
 seconds at commit 6ca98f7 on a newly laid machine with nothing else running, 8 minutes 12 seconds at commit 091de3d beside run 136's sign-off make, 6 minutes 21 seconds at commit fc2d4e8 with nothing else running, and 5 minutes 43 seconds at
 commit 07fe874 and 9 minutes 8 seconds at fe9dc72 with other runs beside it (9 minutes 45 seconds at f17acc0, before the grade).
+
+README sections at commit 7bcc2a7
+---------------------------------
+
+The Release 1.2 verdicts and the Release 1.3 work as the README stated them at
+commit 7bcc2a7, before the layouts were made again for the mends of DR28 and DR29::
+
+    ## Release 1.2 verdicts
+
+    | Run at 6ca98f7 | Design | Verdict |
+    |---|---|---|
+    | 138, `make -j2 -k signoff` in a fresh clone with an empty build folder | base | SIGNOFF PASS (30 passed; not applicable: lock, frozen, levels, faults) |
+    | 138 | final revision, grade, both revisions 2 | SIGNOFF PASS each (32 passed; not applicable: lock, levels) |
+    | 139, `signoff run --release` on run 138's layouts | both revisions 2 | SIGNOFF PASS each (33 passed; not applicable: levels) |
+
+    Run 138 took 2 hours 21 minutes 53 seconds and ended with exit status 0. The
+    lock check does not apply in a clone away from the lock's source, and `signoff
+    lock` in the working checkout at 6ca98f7 ended LOCK PASS. Earlier releases and
+    runs are described in [the release history](doc/releases.rst).
+
+    ## Release 1.3 (in progress)
+
+    Release 1.3 adds spare-cell clusters to the final revision 2 (the tapeout
+    database, `make final-r2-spares`) and makes revision 3 (`STATUS` bit 6
+    `RAMP_DONE`, `INFO` 0x31, `eco/ramp_done.patch`) as a metal-only change on it
+    (`make final-r3`). Neither design is signed off yet.
+
+    - Revision 3's patched bench passes all 12 runs, `ramp_done` included (16 of 16
+      bench items, `signoff run --only lock,design,bench`, commit 62f44bd), and 13
+      of 14 hand-made RTL mutants of the change are caught. The clear-wins mutant
+      cannot be observed (DR22).
+    - Run 140, a `make -j2 -k signoff` of the released five from an empty build
+      folder at 5d99516, rebuilt revision 2's database byte for byte (md5 30ca390e)
+      and ended SIGNOFF PASS on the final revision, the grade and both revisions 2
+      (33 passed each). The base's sign-off was still running when this was
+      written.
+    - The spares stage (run 141) places 39 clusters of 18 cells, 8,208 um2 or 0.69%
+      of the free core, at 55.68% utilization, and routes only their 156 tie nets
+      with every other net held (0 markers, 0 antenna nets, every released net's
+      wiring unchanged). Its first build failed the spread check (214.47 um); the
+      second passed with a worst distance of 174.39 um against the 200 um bound. A
+      fifth pass, which also holds the router's patch shapes, repeats byte for byte
+      (final database md5 e55ab7fa). The clock skew and scan shift checks still
+      count the tied spare flops, and full sign-off was not run. Revision 3 below was
+      made on the second build with the earlier scripts and must be made again.
+    - Revision 3's stage (run 142) plans and rewires 15 spares with no cell added,
+      moved, removed or resized, and its netlist agrees with revision 3's RTL on
+      every register. Three routing attempts that rerouted the `STATUS` write net
+      left 3 to 10 spacing markers; the fourth builds that decode from spares and
+      routes all 36 changed nets on Metal1 to Metal4 with every other net held (0
+      markers, 0 antenna nets, every other net's wiring unchanged). Its own timing
+      misses setup by 0.378 ns on the new `RAMP_DONE` path, which crosses between
+      two clusters and ends on an early clock leaf, so it is not signed off. Its
+      mask list against the spares GDS changes Metal1 to Metal4 and Via1 to Via3
+      only, with the base layers, Metal5, Via4 and the top metals held.
+    - CI with the `ramp_done` bench passed on a clean clone at 22f7771 (14 minutes
+      5 seconds, with the flows above running beside it).

@@ -547,14 +547,15 @@ releases after two edges. With ``scan_mode`` high the synchronizers pass the por
 through. The FIFO has a third reset, the AND of both raw resets, so that a reset of
 either side flushes both sides. This avoids the replay of old entries that a
 one-sided pointer reset would cause. Each side takes it through a flush
-synchronizer of two flops. The first clears at once and clears the Gray pointer
-copy that the other side samples, so the copies restart at zero together, also
-while a clock is stopped. The second has no asynchronous clear, and it flushes the
-side's own count, Gray pointer, pointer synchronizer and ``cmd_valid`` at the next
-edge of the side's own clock. A reset of one domain therefore never changes a
-register that the other domain's logic reads between that domain's edges. The
-result register has no reset, and the ring side reads it only for an entry whose
-pointer step it has seen.
+synchronizer: a reset synchronizer of two flops, whose output clears the Gray
+pointer copy that the other side samples, so the copies restart at zero together,
+also while a clock is stopped, and one more flop with no asynchronous clear. That
+flop flushes the side's own count, Gray pointer, pointer synchronizer and
+``cmd_valid`` at the next edge of the side's own clock, and releases them one edge
+after the copy, three edges after the reset rises. A reset of one domain therefore
+never changes a register that the other domain's logic reads between that domain's
+edges. The result register has no reset, and the ring side reads it only for an
+entry whose pointer step it has seen.
 
 =========================================== ====================== ==============
 Crossing                                    Scheme                 From -> to

@@ -294,8 +294,8 @@ instance name, and S is printed at the start of the run.
 
 Both Gray pointer synchronizers take part in every transfer. A reset synchronizer
 takes part only when the release comes from the other domain's port, which happens
-to the FIFO resets. These are ``flush_sync`` instances, whose first stage is delayed
-(``flush_delay``), and the ``reset_sync`` of each port then has nothing to delay. Each
+to the FIFO resets. These are the ``reset_sync`` instances inside the two
+``flush_sync`` instances, and the ``reset_sync`` of each port has nothing to delay. Each
 reset port is timed against its own clock (2.6 ns and 18 ns of outside delay), so its
 release never falls into the recovery window of
 its own domain's synchronizer. A first version of the model also delayed those
@@ -311,15 +311,16 @@ them passes.
 ================ ========== ==================================== ===============
 Run              Seeds      Transfers delayed                    Longest answer
 ================ ========== ==================================== ===============
-``ring_rate``    1 to 12    300 to 327 of 636                    7
-``ring_reset``   1 to 12    2,134 to 2,213 of 4,334              7
-``core_reset``   1 to 12    4,282 to 4,398 of 8,638              7
+``ring_rate``    1 to 12    303 to 327 of 636                    7
+``ring_reset``   1 to 12    2,134 to 2,212 of 4,334              7
+``core_reset``   1 to 12    4,282 to 4,397 of 8,638              7
 other seven runs 1 and 2    about half of each run's transfers   7
 all ten runs     none       none                                 6
 ================ ========== ==================================== ===============
 
-These are the runs at ab8cfce, with ``flush_delay`` on the two ``flush_sync``
-instances. The ring_rate run is longer than before by the resets between clock edges.
+These are the runs with the RTL of commit 131d182, whose flush synchronizers hold a
+``reset_sync`` each. The ring_rate run is longer than before by the resets between
+clock edges.
 
 The longest answer is counted in ring cycles from the push of a packet into an
 empty FIFO to the first cycle with ``result_valid`` high. Word 9 of a write, and

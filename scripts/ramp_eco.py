@@ -201,13 +201,11 @@ def plan(released_path, reference_path, plan_path, report_path):
         report.append(f'nets of {name}: {" ".join(f"{net}({sign})" for net, sign in found) or "none"}')
         if not found:
             sys.exit('\n'.join(report + [f'FAIL no existing net gives {name}']))
-    functions_net = {}
+    # value of each function, from a net of either polarity
+    function_values = {}
     for name, found in candidates.items():
         net, sign = found[0]
-        functions_net[name] = net if sign == '+' else None
-    for name in ('is_status', 'is_info'):
-        if functions_net[name] is None:
-            sys.exit(f'FAIL no net of {name} in its own polarity')
+        function_values[name] = simulation.value(net) if sign == '+' else ~simulation.value(net)
 
     # the INFO term at STATUS bit 4
     # The read multiplexer's INFO term is the gate input fed by an is_info
@@ -281,8 +279,8 @@ def plan(released_path, reference_path, plan_path, report_path):
     # patched RTL's next state is listed, and flow/ramp_eco.tcl takes the one
     # with the most setup slack.
     library = released.library
-    term = (simulation.value(functions_net['is_status']) & seed('registers.ramp_active/Q', active)) \
-        | simulation.value(functions_net['is_info'])
+    term = (function_values['is_status'] & seed('registers.ramp_active/Q', active)) \
+        | function_values['is_info']
     target = reference_states_of(reference, reference_simulation)['registers.answer_data[5]/D']
     cone = exclusive_cone(released, loads, answer_next, 'registers.answer_data[5]/D')
     injections = []

@@ -14,239 +14,255 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[487]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {bridge.result_data[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[28]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[30]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[4]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[8]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PN1P_}]\
-           [get_cells {bridge.result_reason[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PN1P_}]]\
+    -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14287}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__14288}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__14289}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__14290}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP__14292}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP__14294}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP__14296}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP__14297}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14299}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP__14300}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__14304}]\
+           [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[26]$_DFFE_PP__14305}]\
+           [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[27]$_DFFE_PP__14306}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__14314}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP__14315}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP__14316}]\
+           [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP__14323}]]\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__14682}]\
+           [get_cells {bridge.entries[0][0]$_DFFE_PP__14107}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14683}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14108}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__14109}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14685}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14110}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__14687}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__14113}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][16]$_DFFE_PP__14114}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__14115}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__14691}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14693}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__14118}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__14120}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__14696}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][24]$_DFFE_PP__14698}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14700}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14125}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][2]$_DFFE_PP__14129}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][30]$_DFFE_PP__14130}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__14706}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][32]$_DFFE_PP__14132}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__14708}]\
+           [get_cells {bridge.entries[0][33]$_DFFE_PP__14133}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][34]$_DFFE_PP__14709}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][35]$_DFFE_PP__14710}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][36]$_DFFE_PP__14136}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__14716}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__14720}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][5]$_DFFE_PP__14722}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
@@ -254,7 +270,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][11]$_DFFE_PP__14729}]\
            [get_cells {bridge.entries[1][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][14]$_DFFE_PP_}]\
@@ -285,15 +300,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__14759}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][43]$_DFFE_PP__14189}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][5]$_DFFE_PP__14192}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
@@ -302,11 +318,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][12]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][16]$_DFFE_PP__14204}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
@@ -317,13 +333,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__14789}]\
+           [get_cells {bridge.entries[2][25]$_DFFE_PP__14214}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][2]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
@@ -332,10 +347,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][37]$_DFFE_PP__14802}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][3]$_DFFE_PP__14230}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
@@ -347,14 +362,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][9]$_DFFE_PP__14241}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][12]$_DFFE_PP__14245}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][14]$_DFFE_PP__14247}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__14823}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
@@ -362,6 +379,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][21]$_DFFE_PP__14255}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
@@ -376,22 +394,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][34]$_DFFE_PP__14269}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][38]$_DFFE_PP__14273}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][41]$_DFFE_PP__14852}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][42]$_DFFE_PP__14278}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][5]$_DFFE_PP__14857}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][6]$_DFFE_PP__14283}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
@@ -411,7 +431,7 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {clk}] 21.0000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}]\
-    -to [get_clocks {ring_clk}] 7.8350
+    -to [get_clocks {ring_clk}] 7.9433
 set_false_path -hold\
     -from [get_clocks {clk}]\
     -to [list [get_cells {bridge.read_pointer_sync.meta[0]$_DFF_PN0_}]\
@@ -425,62 +445,61 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__14682}]\
+           [get_cells {bridge.entries[0][0]$_DFFE_PP__14107}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14683}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14108}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__14109}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14685}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14110}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__14687}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__14113}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][16]$_DFFE_PP__14114}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__14115}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__14691}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14693}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__14118}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__14120}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__14696}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][24]$_DFFE_PP__14698}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14700}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14125}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][2]$_DFFE_PP__14129}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][30]$_DFFE_PP__14130}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__14706}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][32]$_DFFE_PP__14132}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__14708}]\
+           [get_cells {bridge.entries[0][33]$_DFFE_PP__14133}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][34]$_DFFE_PP__14709}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][35]$_DFFE_PP__14710}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][36]$_DFFE_PP__14136}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__14716}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__14720}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][5]$_DFFE_PP__14722}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
@@ -488,7 +507,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][11]$_DFFE_PP__14729}]\
            [get_cells {bridge.entries[1][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][14]$_DFFE_PP_}]\
@@ -519,15 +537,16 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__14759}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][43]$_DFFE_PP__14189}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][5]$_DFFE_PP__14192}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
@@ -536,11 +555,11 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][12]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][16]$_DFFE_PP__14204}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
@@ -551,13 +570,12 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__14789}]\
+           [get_cells {bridge.entries[2][25]$_DFFE_PP__14214}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][2]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
@@ -566,10 +584,10 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][37]$_DFFE_PP__14802}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][3]$_DFFE_PP__14230}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
@@ -581,14 +599,16 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][9]$_DFFE_PP__14241}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][12]$_DFFE_PP__14245}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][14]$_DFFE_PP__14247}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__14823}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
@@ -596,6 +616,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][21]$_DFFE_PP__14255}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
@@ -610,65 +631,84 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][34]$_DFFE_PP__14269}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][38]$_DFFE_PP__14273}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][41]$_DFFE_PP__14852}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][42]$_DFFE_PP__14278}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][5]$_DFFE_PP__14857}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][6]$_DFFE_PP__14283}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[28]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[30]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[4]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[8]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PN1P_}]\
-           [get_cells {bridge.result_reason[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PN1P_}]]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14287}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__14288}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__14289}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__14290}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP__14292}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP__14294}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP__14296}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP__14297}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14299}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP__14300}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__14304}]\
+           [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[26]$_DFFE_PP__14305}]\
+           [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[27]$_DFFE_PP__14306}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__14314}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP__14315}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP__14316}]\
+           [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP__14323}]]\
     -to [get_clocks {ring_clk}]
 set_false_path -setup\
     -from [list [get_ports {scan_in[0]}]\
