@@ -125,8 +125,7 @@ Code    Outcome   Meaning
 ====== ====================================================================
 Reason Refusal
 ====== ====================================================================
-1      the core is in reset, a core reset flushed the entry, or the FIFO was
-       still flushed after a reset
+1      the core is in reset, or a core reset flushed the entry
 2      the write FIFO was full
 3      table access while the core is not muted
 4      address not mapped (in this revision the crossfade registers too)
@@ -159,7 +158,7 @@ core reset alone           core registers return to reset values, the core is mu
                            if the core had applied it, since the reset clears whatever it
                            wrote. A status word that leaves at that edge or earlier carries
                            the core's answer. Packets are refused with reason 1 until the
-                           ring side's flush ends, three ``ring_clk`` edges after ``rst_n``
+                           ring side's flush ends, two ``ring_clk`` edges after ``rst_n``
                            rises. If ``clk`` is stopped when ``rst_n``
                            rises, the ring side takes packets as usual once it has seen the
                            release and answers them 11, and the core applies the queued
@@ -180,9 +179,7 @@ both                       as both of the above
 No port accepts a transfer while the logic behind it is in reset: stems are ignored
 until the core reset has ended and the first strobe has been seen, and ring words are
 ignored as above. A write whose header arrives in the first ``ring_clk`` cycle after
-the ring side's synchronized reset ends is taken normally. A read whose header arrives
-in that cycle is refused with reason 1, since the FIFO's flush ends one edge later,
-three edges after ``ring_rst_n`` rises.
+the ring side's synchronized reset ends is taken normally, and so is a read.
 
 Register map
 ------------

@@ -551,8 +551,8 @@ synchronizer: a reset synchronizer of two flops, whose output clears the Gray
 pointer copy that the other side samples, so the copies restart at zero together,
 also while a clock is stopped, and one more flop with no asynchronous clear. That
 flop flushes the side's own count, Gray pointer, pointer synchronizer and
-``cmd_valid`` at the next edge of the side's own clock, and releases them one edge
-after the copy, three edges after the reset rises. A reset of one domain therefore
+``cmd_valid`` at the next edge of the side's own clock, and the flush ends with the
+synchronizer's release, two edges after the reset rises. A reset of one domain therefore
 never changes a register that the other domain's logic reads between that domain's
 edges. The result register has no reset, and the ring side reads it only for an
 entry whose pointer step it has seen.

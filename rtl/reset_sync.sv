@@ -25,10 +25,11 @@ endmodule
 // FIFO flush synchronizer
 // A reset synchronizer clears at once and remembers a reset that arrives while
 // clk is stopped; its output clears the Gray pointer copy that the other side
-// samples. One more flop, with no asynchronous clear, flushes this side's own
-// FIFO registers, so that flush asserts and releases only at clk edges and
-// nothing that those registers reach sees the reset between edges. It releases
-// one edge after the pointer copy.
+// samples. The flush of this side's own FIFO registers is asserted by one more
+// flop, with no asynchronous clear, so it asserts only at a clk edge and nothing
+// that those registers reach sees the reset between edges. It is released with
+// the synchronizer, at the same edge as the pointer copy and the side's own
+// reset, so a packet in the first cycle after a reset is taken.
 
 module flush_sync (
   input  logic clk,
@@ -51,6 +52,6 @@ module flush_sync (
     hold_n <= pointer_rst_n;
   end
 
-  assign rst_n = scan_mode ? arst_n : hold_n;
+  assign rst_n = scan_mode ? arst_n : hold_n | pointer_rst_n;
 
 endmodule
