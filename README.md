@@ -69,7 +69,7 @@ Open (details in `signoff/pending` and runs 143 and 144):
   7bcc2a7 and are out of `make signoff`; revision 3's bench passes with the mends.
 - CI on c293e27 failed (revisions 2 and 3 benches, the first-cycle read after a
   ring reset). At b813dfe, whose RTL mends that, `.ci/run` passed on a clean clone
-  with an empty HOME (exit 0, about 10 minutes).
+  with an empty HOME (exit 0, 4 minutes 25 seconds).
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
