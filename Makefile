@@ -8,6 +8,11 @@ THREADS := 7
 
 export BUILD THREADS
 
+# Tie cells are shared by nearby loads (flow/tie_sharing.tcl), as in the
+# final revision and the grade: with a tie cell for each constant pin the
+# base's routed utilization was 52.14% (run 144), over its 51% +-1.
+export TIE_SHARING := 1
+
 # the placement picture is drawn without a display
 export QT_QPA_PLATFORM := offscreen
 

@@ -23,6 +23,16 @@ proc report_corners {file} {
   close $channel
 }
 
+proc sink_count_of {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # connections and places of every net's pins, to find what the repair touched
 proc net_footprints {} {
   set footprints {}
@@ -101,7 +111,7 @@ proc larger_master {master} {
   return ""
 }
 
-proc upsize_slow_drivers {round} {
+proc upsize_slow_drivers {round {new_only 0}} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
@@ -120,7 +130,12 @@ proc upsize_slow_drivers {round} {
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-      dict set drivers [[$driver getInst] getName] 1
+      set driver_inst [$driver getInst]
+      set name [$driver_inst getName]
+      if {$new_only && [dict exists $::masters $name] && [dict get $::masters $name] eq [[$driver_inst getMaster] getName]} {
+        continue
+      }
+      dict set drivers $name 1
     }
   }
   set resized 0
@@ -216,6 +231,88 @@ if {[dict size $marked_buffers] > 0} {
       puts "repair buffer $name kept: $message"
     } else {
       puts "repair buffer $name taken out"
+    }
+  }
+}
+
+# SRAM clock branches with a read path short of its margin
+# The tree builder delays each SRAM's clock with a chain of delay buffers to
+# balance it against the registers, but an SRAM's read path binds while its
+# inputs have about 5 ns of setup to spare. In the grade (run 145) SRAMs 5 and
+# 6 were clocked 0.92 ns after the registers that take their read data, and
+# those paths missed setup by 0.078 ns at sign-off. Where ECO_SRAM_CLOCK_TRIM
+# is set, each SRAM whose read paths have less setup slack than that margin
+# loses delay buffers of its clock branch, nearest the SRAM first, until their
+# delays cover what is missing. Only delay buffers below which every sink is an
+# SRAM (or an antenna diode or a tree's dummy load) are taken, so no register
+# moves. An earlier SRAM clock leaves its input hold easier and its input setup
+# harder, and the repairs below see both.
+proc branch_sinks_are_srams {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match RM_* $master] || $master eq "sg13g2_antennanp" || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    if {![branch_sinks_are_srams [[$inst findITerm X] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+if {[info exists ::env(ECO_SRAM_CLOCK_TRIM)]} {
+  set trim_margin $::env(ECO_SRAM_CLOCK_TRIM)
+  set trim_plan {}
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set path [lindex [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      continue
+    }
+    lappend srams [list [get_property $path slack] $inst]
+  }
+  foreach entry [lsort -real -index 0 $srams] {
+    lassign $entry slack inst
+    if {$slack >= $trim_margin} {
+      continue
+    }
+    set needed [expr {$trim_margin - $slack}]
+    set gained 0.0
+    set net [[$inst findITerm A_CLK] getNet]
+    while {$gained < $needed} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set name [$buffer getName]
+      set input_net [[$buffer findITerm A] getNet]
+      if {[string match delaybuf_* $name] && [branch_sinks_are_srams [[$buffer findITerm X] getNet]]} {
+        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        set gained [expr {$gained + $delay}]
+        dict set trim_plan $name $delay
+      }
+      set net $input_net
+    }
+    puts [format "SRAM %s: read slack %.3f ns on the estimate, %.3f ns of delay buffers to take out of its clock branch" [$inst getName] $slack $gained]
+  }
+  foreach name [dict keys $trim_plan] {
+    if {[catch {remove_buffers $name} message]} {
+      lappend failures "SRAM clock delay buffer $name kept: $message"
+    } else {
+      puts [format "SRAM clock delay buffer %s taken out (%.3f ns)" $name [dict get $trim_plan $name]]
     }
   }
 }
@@ -316,9 +413,11 @@ puts "clock gates given an output buffer: $gate_buffers"
 
 # clock nets over the fanout limit
 # The tree builder left one gated root driving 16 tree buffers in the final
-# revision (run 115's sign-off, against the kit's limit of 8). Such a buffer
-# gets a twin of its size on the same input, which takes the half of the loads
-# farther east, so no level is added to the tree.
+# revision (run 115's sign-off, against the kit's limit of 8), and 32 in run
+# 145. Such a buffer gets twins of its size on the same input, so no level is
+# added to the tree: the loads, in order from west to east, are cut into as
+# few groups of at most 8 as there can be, the original keeps the first group
+# and each other group gets a twin at its loads' centre.
 set twins 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -339,28 +438,51 @@ foreach net [$block getNets] {
     continue
   }
   set original [$driver getInst]
-  set twin [odb::dbInst_create $block [$original getMaster] "eco_twin_$twins"]
-  set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$original findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach load $moved {
-    lassign $load x y iterm
-    $iterm disconnect
-    $iterm connect $twin_net
-    incr sum_x $x
-    incr sum_y $y
+  set input_net [[$original findITerm A] getNet]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set sorted [lsort -integer -index 0 $loads]
+  for {set group 1} {$group < $groups} {incr group} {
+    set moved [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set twin [odb::dbInst_create $block [$original getMaster] "eco_twin_$twins"]
+    set twin_net [odb::dbNet_create $block "eco_twin_net_$twins"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    puts "clock net [$net getName]: [llength $loads] loads, [llength $moved] moved to [$twin getName]"
+    incr twins
   }
-  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-  $twin setPlacementStatus PLACED
-  puts "clock net [$net getName]: [llength $loads] loads, [llength $moved] moved to [$twin getName]"
-  incr twins
+  if {[sink_count_of $input_net] > 8} {
+    lappend failures "clock net [$input_net getName] drives [sink_count_of $input_net] loads after the twins"
+  }
 }
 puts "clock buffers given a twin: $twins"
 
+
+# new and resized drivers, on placement estimates
+# The repair's new buffers have no global route yet, so the estimate above
+# gives their nets no wire: in run 145 a 1x fanout buffer that the repair had
+# added drove 700 um at 1.27 ns of transition in sign-off. Their nets are
+# estimated from placement here, and each new or resized driver whose net is
+# then over the limit is sized up. This comes last before legalization, as
+# insert_buffer stopped with EST-0104 after the estimate had changed kind.
+estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  if {[upsize_slow_drivers "new $round" 1] == 0} {
+    break
+  }
+}
 
 # Only new and resized cells may move in legalization, so that as few routed
 # nets as possible are torn up (986 nets in the first trial, which left eight
@@ -478,7 +600,12 @@ foreach obstruction $::marker_blocks {
 
 # more rounds for nets that still have a marker, each with wider boxes
 # closed around the markers (run 143: shorts with an SRAM's supply pins on
-# Metal4 came back with 1 um)
+# Metal4 came back with 1 um). The incremental global route gave such a net
+# the same guides again, into an SRAM's outline on Metal4, whatever was closed
+# (run 145), while a full global route with Metal4 closed over the SRAMs took
+# it round them. So each round routes every net globally again: only the
+# marker nets have lost their wires, and the detailed router routes only
+# those, on their new guides.
 foreach margin {1.0 4.0 10.0} {
   set ::marker_blocks {}
   set marker_nets [marker_nets $out/drc.rpt $margin]
@@ -486,16 +613,19 @@ foreach margin {1.0 4.0 10.0} {
     break
   }
   puts "router markers of the ECO route: [dict size $marker_nets] nets, routed again with $margin um boxes"
-  global_route -start_incremental
   foreach name [dict keys $marker_nets] {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    new_global_route $net
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_markers.rpt
+  set_routing_layers -signal $global_route_layers
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion_markers.rpt
+  set_routing_layers -signal $signal_layers
   detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
   foreach obstruction $::marker_blocks {
     odb::dbObstruction_destroy $obstruction

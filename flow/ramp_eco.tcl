@@ -246,12 +246,24 @@ proc driver_slack {net} {
   return [expr {$value eq "INF" ? 1e9 : $value}]
 }
 
-# A net without room for every new load takes one buffer instead.
+# A net without room for every new load takes one buffer instead. Where every
+# candidate of a function already drives the fanout limit, the one with the
+# most slack takes the buffer, and the buffer also takes over that net's sink
+# with the most setup slack, so the net keeps its sink count.
+proc sink_slack {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 1e9
+  }
+  set value [get_property $pin slack_max]
+  return [expr {$value eq "INF" ? 1e9 : $value}]
+}
 dict for {token nets} $plan_taps {
   set best ""
   set best_slack -1e9
   set forced 0
-  foreach room [list [dict get $tap_uses $token] 1] {
+  set split 0
+  foreach room [list [dict get $tap_uses $token] 1 0] {
     foreach name $nets {
       set net [find_net $name]
       if {[sink_count $net] + $room > 8} {
@@ -264,6 +276,7 @@ dict for {token nets} $plan_taps {
       }
     }
     if {$best ne ""} {
+      set split [expr {$room == 0}]
       break
     }
     set forced 1
@@ -273,6 +286,23 @@ dict for {token nets} $plan_taps {
   }
   if {$forced || $best_slack < $tap_slack} {
     set index [llength $tap_buffers]
+    set moved ""
+    if {$split} {
+      set moved_slack -1e9
+      foreach iterm [$best getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set slack [sink_slack $iterm]
+        if {$slack > $moved_slack} {
+          set moved $iterm
+          set moved_slack $slack
+        }
+      }
+      if {$moved eq ""} {
+        utl::error FLW 69 "no sink of [$best getName] can move behind a tap buffer"
+      }
+    }
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "ramp_eco_tap_$index"]
     set buffered [odb::dbNet_create $block "ramp_eco_tap_net_$index"]
     [$buffer findITerm A] connect $best
@@ -282,7 +312,15 @@ dict for {token nets} $plan_taps {
     lappend tap_buffers $buffer
     lappend new_insts $buffer
     dict set tap_nets $token [$buffered getName]
-    lappend tap_report [format "%s: %s, %.3f ns of setup slack, buffered" $token [$best getName] $best_slack]
+    if {$moved ne ""} {
+      set moved_name "[[$moved getInst] getName]/[[$moved getMTerm] getName]"
+      $moved disconnect
+      $moved connect $buffered
+      lappend tap_report [format "%s: %s, %.3f ns of setup slack, buffered; its sink %s (%.3f ns) moved behind the buffer" \
+        $token [$best getName] $best_slack $moved_name $moved_slack]
+    } else {
+      lappend tap_report [format "%s: %s, %.3f ns of setup slack, buffered" $token [$best getName] $best_slack]
+    }
   } else {
     dict set tap_nets $token [$best getName]
     lappend tap_report [format "%s: %s, %.3f ns of setup slack" $token [$best getName] $best_slack]
@@ -488,8 +526,10 @@ foreach flop $flops {
 # scan chains
 # Chains are traced from scan_in through the scan data pins as the floorplan
 # check traces them. Each new flop goes in after its nearest flop of a clk
-# chain (0 to 6) that takes no other new flop, and not after a chain's last
-# flop, with a delay cell ahead of the next flop's scan input for shift hold.
+# chain (0 to 6) that takes no other new flop and is among the shortest of
+# those left, so the chains stay within one flop of each other, and not after
+# a chain's last flop, with a delay cell ahead of the next flop's scan input
+# for shift hold.
 proc chain_flops {number} {
   set block [ord::get_db_block]
   set chain {}
@@ -523,8 +563,14 @@ foreach flop $flops {
   lassign [$flop getLocation] x y
   set best ""
   set best_distance 1e18
+  set shortest 1e9
   dict for {number chain} $chains {
-    if {$number in $taken} {
+    if {$number ni $taken} {
+      set shortest [expr {min($shortest, [llength $chain])}]
+    }
+  }
+  dict for {number chain} $chains {
+    if {$number in $taken || [llength $chain] > $shortest} {
       continue
     }
     foreach member [lrange $chain 0 end-1] {

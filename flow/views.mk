@@ -72,8 +72,9 @@ committed-views-$(1): $(call small_views,$(1))
 	cp $$^ views/$(1)/
 endef
 
-# The final revision's functional SDC adds its corrected reset crossing bound.
-$(eval $(call revision_views,base,$(BUILD),))
+# The functional SDC of the base and the final revision adds the corrected
+# reset crossing bound.
+$(eval $(call revision_views,base,$(BUILD),VIEW_FUNC_EXTRA_SDC=constraints/final/reset_bound.sdc))
 $(eval $(call revision_views,final,$(FINAL_BUILD),VIEW_FUNC_EXTRA_SDC=constraints/final/reset_bound.sdc))
 # The speed grade reads its own functional constraints, which hold its reset
 # crossing bound.

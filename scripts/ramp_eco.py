@@ -208,24 +208,38 @@ def plan(released_path, reference_path, plan_path, report_path):
         function_values[name] = simulation.value(net) if sign == '+' else ~simulation.value(net)
 
     # the INFO term at STATUS bit 4
-    # The read multiplexer's INFO term is the gate input fed by an is_info
-    # net whose fan-out reaches answer_data[4] alone (a buffer of is_info is
-    # passed through). The ECO ties that input to the constant that takes the
-    # term out, found by simulation against the patched RTL's netlist.
+    # The ECO takes INFO's bit 4 out of the read multiplexer by tying one gate
+    # input to a constant: an input of a gate inside the fan-in that feeds
+    # answer_data[4] alone, where the constant gives the patched RTL's next
+    # state of that register in every pattern. Inputs on an is_info net come
+    # first (the read multiplexer's INFO term); where synthesis has folded the
+    # address decode into the multiplexer there is none, and any other input
+    # that gives that next state serves. The whole patched netlist is checked
+    # against the reference below.
     loads = loads_of(released)
+    library = released.library
     info_nets = {net for net, sign in candidates['is_info']}
+    answer4 = [name for name in released.instances if name.startswith('registers.answer_data[4]$')]
+    if len(answer4) != 1:
+        sys.exit('FAIL no single answer_data[4] register')
+    answer4_next = released.instances[answer4[0]][1]['D']
+    target4 = reference_states_of(reference, reference_simulation)['registers.answer_data[4]/D']
+    cone4 = exclusive_cone(released, loads, answer4_next, 'registers.answer_data[4]/D')
     terms = []
-    for net, sign in candidates['is_info']:
-        for name, pin in loads.get(net, []):
-            cell, pins = released.instances[name]
-            outputs = released.outputs(cell, pins)
-            if len(outputs) != 1 or pins[outputs[0]] in info_nets:
+    for gate in cone4:
+        cell, pins = released.instances[gate]
+        for pin in library.inputs[cell]:
+            if pin not in pins:
                 continue
-            if reached_registers(released, loads, pins[outputs[0]]) == {'registers.answer_data[4]/D'}:
-                terms.append((name, pin, cell))
-    report.append(f'INFO term at bit 4: {" ".join(f"{name}/{pin} ({cell})" for name, pin, cell in terms) or "none"}')
-    if len(terms) != 1:
-        sys.exit('\n'.join(report + ['FAIL no single INFO term at answer_data[4]']))
+            for constant, value in ((0, simulation.zero), (1, simulation.one)):
+                if np.array_equal(evaluate_cone(released, simulation, cone4, {(gate, pin): value}, answer4_next), target4):
+                    terms.append((pins[pin] not in info_nets, gate, pin, cell, constant))
+    terms.sort(key=lambda term: term[0])
+    report.append(f'INFO term at bit 4: {len(terms)} ties in a cone of {len(cone4)} gates give the patched next state: '
+                  + (' '.join(f'{name}/{pin} ({cell}) to {constant}{"" if other else " on is_info"}'
+                              for other, name, pin, cell, constant in terms) or 'none'))
+    if not terms:
+        sys.exit('\n'.join(report + ['FAIL no tie in the fan-in of answer_data[4] takes the INFO term out']))
 
     # the patch
     # A tapped function is written as @NAME+ or @NAME- (its polarity), and
@@ -278,7 +292,6 @@ def plan(released_path, reference_path, plan_path, report_path):
     # or, on an active-low net, masked (nor2b). Every such place that gives the
     # patched RTL's next state is listed, and flow/ramp_eco.tcl takes the one
     # with the most setup slack.
-    library = released.library
     term = (function_values['is_status'] & seed('registers.ramp_active/Q', active)) \
         | function_values['is_info']
     target = reference_states_of(reference, reference_simulation)['registers.answer_data[5]/D']
@@ -308,19 +321,14 @@ def plan(released_path, reference_path, plan_path, report_path):
         sys.exit(f'FAIL nets named as cells: {" ".join(clashes)}')
 
     # the patched netlist against the reference
-    term_name, term_pin, term_cell = terms[0]
+    other, term_name, term_pin, term_cell, tie = terms[0]
     reference_states = reference_states_of(reference, reference_simulation)
     fewest = {token: min(nets, key=lambda net: (len(loads.get(net, [])), net)) for token, nets in taps.items()}
     resolved = [(name, master, {pin: fewest.get(net[1:], net) if net.startswith('@') else net for pin, net in pins.items()})
                 for name, master, pins in cells]
-    tie = None
-    for constant in (0, 1):
-        patched = patch(released, resolved, reconnect + [(term_name, term_pin, f"1'b{constant}")])
-        differ, gone, new = compare(next_states(patched, simulate(patched)), reference_states)
-        if not differ and not gone and not new:
-            tie = constant
-            break
-    if tie is None:
+    patched = patch(released, resolved, reconnect + [(term_name, term_pin, f"1'b{tie}")])
+    differ, gone, new = compare(next_states(patched, simulate(patched)), reference_states)
+    if differ or gone or new:
         sys.exit('\n'.join(report + [f'FAIL the patch leaves {" ".join(differ + gone + new)} different']))
     report.append(f'INFO term taken out by tying {term_name}/{term_pin} to {tie}')
     report.append(f'patch: {len(cells)} cells, next states of the patched netlist agree with the reference')
