@@ -26,7 +26,7 @@ include flow/48k_eco.mk
 GRADE_MAKE := $(GRADE_TUNING) $(GRADE_ECO) FUNC_SDC=constraints/48k/func.sdc $(MAKE) BUILD=$(GRADE_BUILD) \
   THREADS=$(GRADE_THREADS) ROUTE_THREADS=$(GRADE_THREADS) SDC="$(GRADE_SDC_FILES)" \
   COMMON="$(COMMON) flow/48k_settings.mk" ECO_INPUTS=flow/48k_eco.mk -o $(GRADE_BUILD)/pdn/$(DESIGN).odb
-GRADE_STAGES := scan place cts route droute eco finish gds
+GRADE_STAGES := scan place cts route droute eco markers finish gds
 
 # at most 56% of the free core once routed (as the final revision), and the
 # final revision's placement bounds

@@ -7,12 +7,13 @@ KLAYOUT := klayout -zz
 OWN_CHECKS := checks
 OWN_CHECKS_MAKEFILE := flow/checks.mk
 
-.PHONY: cts route droute eco finish gds signoff signoff-base clean_back
+.PHONY: cts route droute eco markers finish gds signoff signoff-base clean_back
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+markers: $(BUILD)/markers/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -52,7 +53,15 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 	$(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/eco.log flow/eco.tcl
 
-$(BUILD)/final/inputs.md5: $(BUILD)/eco/$(DESIGN).odb FORCE
+# nets that the ECO left with a router marker, routed again (flow/markers.tcl)
+$(BUILD)/markers/inputs.md5: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,flow/markers.tcl $(COMMON) $(SDC) $<)
+
+$(BUILD)/markers/$(DESIGN).odb: $(BUILD)/markers/inputs.md5
+	mkdir -p $(@D)
+	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/markers.log flow/markers.tcl
+
+$(BUILD)/final/inputs.md5: $(BUILD)/markers/$(DESIGN).odb FORCE
 	$(call stamp,flow/finish.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.md5
@@ -73,4 +82,4 @@ signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIGN).v
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 clean_back:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(BUILD)/views
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/droute $(BUILD)/eco $(BUILD)/markers $(BUILD)/final $(BUILD)/views

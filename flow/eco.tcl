@@ -315,6 +315,16 @@ if {[info exists ::env(ECO_SRAM_CLOCK_TRIM)]} {
       puts [format "SRAM clock delay buffer %s taken out (%.3f ns)" $name [dict get $trim_plan $name]]
     }
   }
+  # The joined clock nets have no global route, and the repairs below then
+  # read them with no usable parasitics: in the first trial (run 145) the hold
+  # repair put 3.8 ns of delay cells ahead of SRAM 5's address pins, which
+  # then missed setup by 1.06 ns. So the incremental global route is closed
+  # here, which routes them, and opened again for the repairs.
+  if {[dict size $trim_plan] > 0} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  }
 }
 
 # The repair skips nets that case analysis holds constant, which left the scan

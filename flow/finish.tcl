@@ -5,7 +5,7 @@ source flow/openroad.tcl
 set out $build/final
 file mkdir $out
 
-open_stage eco
+open_stage markers
 set block [ord::get_db_block]
 
 # The database and the DEF are written before extraction, which drops the

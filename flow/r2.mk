@@ -88,15 +88,31 @@ $(GRADE_R2_BUILD)/eco/$(DESIGN).odb: $(GRADE_R2_BUILD)/eco/inputs.md5
 	python3 scripts/ramp_eco.py plan $(GRADE_BUILD)/final/$(DESIGN).v $(GRADE_R2_BUILD)/synth/$(DESIGN).v $(@D)/plan.tcl $(@D)/plan.rpt
 	$(GRADE_R2_ECO_ENV) $(R2_OPENROAD) -log $(@D)/eco.log flow/ramp_eco.tcl
 
+# markers stage, as for the released revisions (the ECO stage itself fails on
+# a router marker, so this passes its database on unchanged)
+$(R2_BUILD)/markers/inputs.md5: $(R2_BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,flow/markers.tcl $(COMMON) $(SDC) $<)
+
+$(R2_BUILD)/markers/$(DESIGN).odb: $(R2_BUILD)/markers/inputs.md5
+	mkdir -p $(@D)
+	BUILD=$(R2_BUILD) THREADS=$(R2_THREADS) $(R2_OPENROAD) -log $(@D)/markers.log flow/markers.tcl
+
+$(GRADE_R2_BUILD)/markers/inputs.md5: $(GRADE_R2_BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,flow/markers.tcl $(COMMON) $(GRADE_SDC_FILES) $<)
+
+$(GRADE_R2_BUILD)/markers/$(DESIGN).odb: $(GRADE_R2_BUILD)/markers/inputs.md5
+	mkdir -p $(@D)
+	BUILD=$(GRADE_R2_BUILD) THREADS=$(R2_THREADS) FUNC_SDC=constraints/48k/func.sdc $(R2_OPENROAD) -log $(@D)/markers.log flow/markers.tcl
+
 # final database, parasitics and layout, as for the released revisions
-$(R2_BUILD)/final/inputs.md5: $(R2_BUILD)/eco/$(DESIGN).odb FORCE
+$(R2_BUILD)/final/inputs.md5: $(R2_BUILD)/markers/$(DESIGN).odb FORCE
 	$(call stamp,flow/finish.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
 
 $(R2_BUILD)/final/$(DESIGN).odb: $(R2_BUILD)/final/inputs.md5
 	mkdir -p $(@D)
 	BUILD=$(R2_BUILD) THREADS=$(R2_THREADS) $(R2_OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
-$(GRADE_R2_BUILD)/final/inputs.md5: $(GRADE_R2_BUILD)/eco/$(DESIGN).odb FORCE
+$(GRADE_R2_BUILD)/final/inputs.md5: $(GRADE_R2_BUILD)/markers/$(DESIGN).odb FORCE
 	$(call stamp,flow/finish.tcl scripts/scale_spef.py $(COMMON) $(GRADE_SDC_FILES) $<)
 
 $(GRADE_R2_BUILD)/final/$(DESIGN).odb: $(GRADE_R2_BUILD)/final/inputs.md5
