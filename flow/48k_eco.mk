@@ -7,9 +7,5 @@
 #                     estimate that the repair works on (run 126)
 #   ECO_GATE_BUFFERS  an 8x buffer beside each clock gate whose output the
 #                     router took the long way (over 0.3 ns of slew)
-#   ECO_SRAM_CLOCK_TRIM  delay buffers taken out of the clock branch of each
-#                     SRAM whose read paths have less than 0.15 ns of setup
-#                     slack on the estimate (run 145: SRAMs 5 and 6 missed
-#                     setup by 0.078 ns at sign-off)
 
-GRADE_ECO := ECO_HOLD_MARGIN=0.1 ECO_GATE_BUFFERS=1 ECO_SRAM_CLOCK_TRIM=0.15
+GRADE_ECO := ECO_HOLD_MARGIN=0.1 ECO_GATE_BUFFERS=1
