@@ -68,3 +68,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 142,2026-12-23,22f7771,metal-only ECO (final revision 3; by hand),-0.378,-0.38,0.032,,0,659549,55.7,stage's own timing; attempts 1 to 3 rerouted the STATUS write net and left 3; 10 and 3 markers; attempt 4 built that decode from spares: 15 spares rewired; 36 nets routed with every other net held; 0 markers; 0 antenna nets; no cell added; moved; removed or resized; setup miss on the new RAMP_DONE path; no sign-off
 143,2026-12-23,ab8cfce,layout (make -j2 -k final-r2 grade-r2 gds),,,,,,,,first layouts of the mended RTL; grade ECO stopped (GRT-0703) then 18 to 32 Metal4 shorts with SRAM 3 supply pins; final revision 2 ECO stopped (DPL-0036 on antenna diodes); base sign-off crossings FAIL (flush synchronizer first stage clearing the pointer copies); all layouts discarded
 144,2026-12-23,131d182,sign-off (make -j4 -k signoff; SIGNOFF_FLAGS=--record),0.270,0.00,0.049,,0,,,final revision and grade SIGNOFF PASS (32 passed); base SIGNOFF FAIL on recovery -0.093 ns and utilization 52.14%; grade revision 2 SIGNOFF FAIL (ramp_status bench: read in the first ring cycle after a ring reset refused); final revision 2 ECO planner stopped; RTL changed after this run and not laid out
+145,2026-12-23,c252f4a,sign-off (make signoff-base; own checks and signoff run --record by hand on the other four),0.502,0.00,0.066,,0,601588,50.79,layouts of the mended RTL (b813dfe); base: shared tie cells; markers stage; base; final revision and final revision 2 SIGNOFF PASS; grade SIGNOFF FAIL (setup -0.074 ns SRAM 5 and 6 read paths; dangling repair buffer place11489 after remove_buffers GRT-0703); grade revision 2 inherits both; SRAM clock trim tried twice and taken out

@@ -14,579 +14,400 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[257]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.write_gray[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__8984}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__8749}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__8985}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__8750}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__8986}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__8751}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__8987}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__8752}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PP__8988}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__8989}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP__8754}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__8990}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__8755}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PP__8991}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP__8756}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PP__8992}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PP__8993}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PP__8994}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PP__8995}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__8996}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__8761}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PP__8997}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP__8762}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PP__8998}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PP__8999}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PP__9000}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PP__9001}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PP__9002}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PP__9003}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__9004}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__9005}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[2]$_DFFE_PP__9006}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[30]$_SDFFCE_PN0P__9007}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P__9008}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PP__9009}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP__8774}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[4]$_DFFE_PP__9010}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PP__9011}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PP__9012}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PP__9013}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP__8778}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[8]$_DFFE_PP__9014}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PP__9015}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PP__9016}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[1]$_DFFE_PP__9017}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[2]$_DFFE_PP__9018}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[0]$_DFFE_PP__9019}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP__9020}]]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__8804}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__8805}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__8570}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__8806}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__8571}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__8807}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__8572}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__8808}]\
+           [get_cells {bridge.entries[0][13]$_DFFE_PP__8573}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__8809}]\
+           [get_cells {bridge.entries[0][14]$_DFFE_PP__8574}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__8810}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__8575}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][16]$_DFFE_PP__8811}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][17]$_DFFE_PP__8812}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__8577}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__8813}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__8578}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][19]$_DFFE_PP__8814}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__8815}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__8580}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][20]$_DFFE_PP__8816}]\
+           [get_cells {bridge.entries[0][20]$_DFFE_PP__8581}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__8817}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__8582}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__8818}]\
+           [get_cells {bridge.entries[0][22]$_DFFE_PP__8583}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][23]$_DFFE_PP__8819}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][24]$_DFFE_PP__8820}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][25]$_DFFE_PP__8821}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__8586}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__8822}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__8587}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][27]$_DFFE_PP__8823}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][28]$_DFFE_PP__8824}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][29]$_DFFE_PP__8825}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][2]$_DFFE_PP__8826}]\
+           [get_cells {bridge.entries[0][2]$_DFFE_PP__8591}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][30]$_DFFE_PP__8827}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__8828}]\
+           [get_cells {bridge.entries[0][31]$_DFFE_PP__8593}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][32]$_DFFE_PP__8829}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__8830}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][34]$_DFFE_PP__8831}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][35]$_DFFE_PP__8832}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][36]$_DFFE_PP__8833}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][37]$_DFFE_PP__8834}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][38]$_DFFE_PP__8835}]\
+           [get_cells {bridge.entries[0][38]$_DFFE_PP__8600}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][39]$_DFFE_PP__8836}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__8601}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][3]$_DFFE_PP__8837}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__8838}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][41]$_DFFE_PP__8839}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][42]$_DFFE_PP__8840}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][43]$_DFFE_PP__8841}]\
+           [get_cells {bridge.entries[0][43]$_DFFE_PP__8606}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__8842}]\
+           [get_cells {bridge.entries[0][44]$_DFFE_PP__8607}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][4]$_DFFE_PP__8843}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][5]$_DFFE_PP__8844}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][6]$_DFFE_PP__8845}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][7]$_DFFE_PP__8846}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][8]$_DFFE_PP__8847}]\
+           [get_cells {bridge.entries[0][8]$_DFFE_PP__8612}]\
            [get_cells {bridge.entries[0][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][9]$_DFFE_PP__8848}]\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][0]$_DFFE_PP__8849}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][10]$_DFFE_PP__8850}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][11]$_DFFE_PP__8851}]\
            [get_cells {bridge.entries[1][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][12]$_DFFE_PP__8852}]\
            [get_cells {bridge.entries[1][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][13]$_DFFE_PP__8853}]\
            [get_cells {bridge.entries[1][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][14]$_DFFE_PP__8854}]\
            [get_cells {bridge.entries[1][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][15]$_DFFE_PP__8855}]\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][16]$_DFFE_PP__8856}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][17]$_DFFE_PP__8857}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][18]$_DFFE_PP__8858}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][19]$_DFFE_PP__8859}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][1]$_DFFE_PP__8860}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][20]$_DFFE_PP__8861}]\
            [get_cells {bridge.entries[1][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][21]$_DFFE_PP__8862}]\
            [get_cells {bridge.entries[1][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][22]$_DFFE_PP__8863}]\
            [get_cells {bridge.entries[1][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][23]$_DFFE_PP__8864}]\
            [get_cells {bridge.entries[1][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][24]$_DFFE_PP__8865}]\
            [get_cells {bridge.entries[1][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][25]$_DFFE_PP__8866}]\
            [get_cells {bridge.entries[1][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][26]$_DFFE_PP__8867}]\
            [get_cells {bridge.entries[1][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][27]$_DFFE_PP__8868}]\
            [get_cells {bridge.entries[1][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][28]$_DFFE_PP__8869}]\
            [get_cells {bridge.entries[1][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][29]$_DFFE_PP__8870}]\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][2]$_DFFE_PP__8871}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][30]$_DFFE_PP__8872}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][31]$_DFFE_PP__8873}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][32]$_DFFE_PP__8874}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][33]$_DFFE_PP__8875}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][34]$_DFFE_PP__8876}]\
            [get_cells {bridge.entries[1][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][35]$_DFFE_PP__8877}]\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][36]$_DFFE_PP__8878}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][37]$_DFFE_PP__8879}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][38]$_DFFE_PP__8880}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__8881}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][3]$_DFFE_PP__8882}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][40]$_DFFE_PP__8883}]\
+           [get_cells {bridge.entries[1][40]$_DFFE_PP__8648}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][41]$_DFFE_PP__8884}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][42]$_DFFE_PP__8885}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][43]$_DFFE_PP__8886}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][44]$_DFFE_PP__8887}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][4]$_DFFE_PP__8888}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][5]$_DFFE_PP__8889}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][6]$_DFFE_PP__8890}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][7]$_DFFE_PP__8891}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][8]$_DFFE_PP__8892}]\
            [get_cells {bridge.entries[1][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][9]$_DFFE_PP__8893}]\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][0]$_DFFE_PP__8894}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][10]$_DFFE_PP__8895}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][11]$_DFFE_PP__8896}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][12]$_DFFE_PP__8897}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][13]$_DFFE_PP__8898}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][14]$_DFFE_PP__8899}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][15]$_DFFE_PP__8900}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][16]$_DFFE_PP__8901}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][17]$_DFFE_PP__8902}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][18]$_DFFE_PP__8903}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][19]$_DFFE_PP__8904}]\
            [get_cells {bridge.entries[2][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][1]$_DFFE_PP__8905}]\
            [get_cells {bridge.entries[2][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][20]$_DFFE_PP__8906}]\
            [get_cells {bridge.entries[2][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][21]$_DFFE_PP__8907}]\
            [get_cells {bridge.entries[2][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][22]$_DFFE_PP__8908}]\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][23]$_DFFE_PP__8909}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][24]$_DFFE_PP__8910}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__8911}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][26]$_DFFE_PP__8912}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][27]$_DFFE_PP__8913}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][28]$_DFFE_PP__8914}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][29]$_DFFE_PP__8915}]\
+           [get_cells {bridge.entries[2][29]$_DFFE_PP__8680}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][2]$_DFFE_PP__8916}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][30]$_DFFE_PP__8917}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][31]$_DFFE_PP__8918}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][32]$_DFFE_PP__8919}]\
            [get_cells {bridge.entries[2][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][33]$_DFFE_PP__8920}]\
            [get_cells {bridge.entries[2][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][34]$_DFFE_PP__8921}]\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][35]$_DFFE_PP__8922}]\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][36]$_DFFE_PP__8923}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][37]$_DFFE_PP__8924}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][38]$_DFFE_PP__8925}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][39]$_DFFE_PP__8926}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][3]$_DFFE_PP__8927}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][40]$_DFFE_PP__8928}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][41]$_DFFE_PP__8929}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][42]$_DFFE_PP__8930}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][43]$_DFFE_PP__8931}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][44]$_DFFE_PP__8932}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][4]$_DFFE_PP__8933}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][5]$_DFFE_PP__8934}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][6]$_DFFE_PP__8935}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][7]$_DFFE_PP__8936}]\
+           [get_cells {bridge.entries[2][7]$_DFFE_PP__8701}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][8]$_DFFE_PP__8937}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][9]$_DFFE_PP__8938}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][0]$_DFFE_PP__8939}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][10]$_DFFE_PP__8940}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][11]$_DFFE_PP__8941}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][12]$_DFFE_PP__8942}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][13]$_DFFE_PP__8943}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][14]$_DFFE_PP__8944}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__8945}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][16]$_DFFE_PP__8946}]\
+           [get_cells {bridge.entries[3][16]$_DFFE_PP__8711}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][17]$_DFFE_PP__8947}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][18]$_DFFE_PP__8948}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][19]$_DFFE_PP__8949}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][1]$_DFFE_PP__8950}]\
+           [get_cells {bridge.entries[3][1]$_DFFE_PP__8715}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][20]$_DFFE_PP__8951}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][21]$_DFFE_PP__8952}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__8953}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__8718}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][23]$_DFFE_PP__8954}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][24]$_DFFE_PP__8955}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][25]$_DFFE_PP__8956}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][26]$_DFFE_PP__8957}]\
            [get_cells {bridge.entries[3][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][27]$_DFFE_PP__8958}]\
            [get_cells {bridge.entries[3][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][28]$_DFFE_PP__8959}]\
            [get_cells {bridge.entries[3][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][29]$_DFFE_PP__8960}]\
            [get_cells {bridge.entries[3][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][2]$_DFFE_PP__8961}]\
            [get_cells {bridge.entries[3][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][30]$_DFFE_PP__8962}]\
            [get_cells {bridge.entries[3][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][31]$_DFFE_PP__8963}]\
            [get_cells {bridge.entries[3][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][32]$_DFFE_PP__8964}]\
            [get_cells {bridge.entries[3][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][33]$_DFFE_PP__8965}]\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][34]$_DFFE_PP__8966}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][35]$_DFFE_PP__8967}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][36]$_DFFE_PP__8968}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][37]$_DFFE_PP__8969}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][38]$_DFFE_PP__8970}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][39]$_DFFE_PP__8971}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][3]$_DFFE_PP__8972}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][40]$_DFFE_PP__8973}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][41]$_DFFE_PP__8974}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][42]$_DFFE_PP__8975}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][43]$_DFFE_PP__8976}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][44]$_DFFE_PP__8977}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][4]$_DFFE_PP__8978}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][5]$_DFFE_PP__8979}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][6]$_DFFE_PP__8980}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][7]$_DFFE_PP__8981}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][8]$_DFFE_PP__8982}]\
-           [get_cells {bridge.entries[3][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][9]$_DFFE_PP__8983}]]\
+           [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
@@ -617,442 +438,263 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__8804}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__8805}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__8570}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__8806}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__8571}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__8807}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__8572}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__8808}]\
+           [get_cells {bridge.entries[0][13]$_DFFE_PP__8573}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__8809}]\
+           [get_cells {bridge.entries[0][14]$_DFFE_PP__8574}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__8810}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__8575}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][16]$_DFFE_PP__8811}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][17]$_DFFE_PP__8812}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__8577}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__8813}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__8578}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][19]$_DFFE_PP__8814}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__8815}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__8580}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][20]$_DFFE_PP__8816}]\
+           [get_cells {bridge.entries[0][20]$_DFFE_PP__8581}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__8817}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__8582}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__8818}]\
+           [get_cells {bridge.entries[0][22]$_DFFE_PP__8583}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][23]$_DFFE_PP__8819}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][24]$_DFFE_PP__8820}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][25]$_DFFE_PP__8821}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__8586}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__8822}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__8587}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][27]$_DFFE_PP__8823}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][28]$_DFFE_PP__8824}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][29]$_DFFE_PP__8825}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][2]$_DFFE_PP__8826}]\
+           [get_cells {bridge.entries[0][2]$_DFFE_PP__8591}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][30]$_DFFE_PP__8827}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__8828}]\
+           [get_cells {bridge.entries[0][31]$_DFFE_PP__8593}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][32]$_DFFE_PP__8829}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__8830}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][34]$_DFFE_PP__8831}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][35]$_DFFE_PP__8832}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][36]$_DFFE_PP__8833}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][37]$_DFFE_PP__8834}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][38]$_DFFE_PP__8835}]\
+           [get_cells {bridge.entries[0][38]$_DFFE_PP__8600}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][39]$_DFFE_PP__8836}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__8601}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][3]$_DFFE_PP__8837}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__8838}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][41]$_DFFE_PP__8839}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][42]$_DFFE_PP__8840}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][43]$_DFFE_PP__8841}]\
+           [get_cells {bridge.entries[0][43]$_DFFE_PP__8606}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__8842}]\
+           [get_cells {bridge.entries[0][44]$_DFFE_PP__8607}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][4]$_DFFE_PP__8843}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][5]$_DFFE_PP__8844}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][6]$_DFFE_PP__8845}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][7]$_DFFE_PP__8846}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][8]$_DFFE_PP__8847}]\
+           [get_cells {bridge.entries[0][8]$_DFFE_PP__8612}]\
            [get_cells {bridge.entries[0][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][9]$_DFFE_PP__8848}]\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][0]$_DFFE_PP__8849}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][10]$_DFFE_PP__8850}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][11]$_DFFE_PP__8851}]\
            [get_cells {bridge.entries[1][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][12]$_DFFE_PP__8852}]\
            [get_cells {bridge.entries[1][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][13]$_DFFE_PP__8853}]\
            [get_cells {bridge.entries[1][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][14]$_DFFE_PP__8854}]\
            [get_cells {bridge.entries[1][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][15]$_DFFE_PP__8855}]\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][16]$_DFFE_PP__8856}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][17]$_DFFE_PP__8857}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][18]$_DFFE_PP__8858}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][19]$_DFFE_PP__8859}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][1]$_DFFE_PP__8860}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][20]$_DFFE_PP__8861}]\
            [get_cells {bridge.entries[1][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][21]$_DFFE_PP__8862}]\
            [get_cells {bridge.entries[1][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][22]$_DFFE_PP__8863}]\
            [get_cells {bridge.entries[1][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][23]$_DFFE_PP__8864}]\
            [get_cells {bridge.entries[1][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][24]$_DFFE_PP__8865}]\
            [get_cells {bridge.entries[1][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][25]$_DFFE_PP__8866}]\
            [get_cells {bridge.entries[1][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][26]$_DFFE_PP__8867}]\
            [get_cells {bridge.entries[1][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][27]$_DFFE_PP__8868}]\
            [get_cells {bridge.entries[1][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][28]$_DFFE_PP__8869}]\
            [get_cells {bridge.entries[1][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][29]$_DFFE_PP__8870}]\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][2]$_DFFE_PP__8871}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][30]$_DFFE_PP__8872}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][31]$_DFFE_PP__8873}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][32]$_DFFE_PP__8874}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][33]$_DFFE_PP__8875}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][34]$_DFFE_PP__8876}]\
            [get_cells {bridge.entries[1][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][35]$_DFFE_PP__8877}]\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][36]$_DFFE_PP__8878}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][37]$_DFFE_PP__8879}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][38]$_DFFE_PP__8880}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__8881}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][3]$_DFFE_PP__8882}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][40]$_DFFE_PP__8883}]\
+           [get_cells {bridge.entries[1][40]$_DFFE_PP__8648}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][41]$_DFFE_PP__8884}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][42]$_DFFE_PP__8885}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][43]$_DFFE_PP__8886}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][44]$_DFFE_PP__8887}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][4]$_DFFE_PP__8888}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][5]$_DFFE_PP__8889}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][6]$_DFFE_PP__8890}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][7]$_DFFE_PP__8891}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][8]$_DFFE_PP__8892}]\
            [get_cells {bridge.entries[1][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][9]$_DFFE_PP__8893}]\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][0]$_DFFE_PP__8894}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][10]$_DFFE_PP__8895}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][11]$_DFFE_PP__8896}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][12]$_DFFE_PP__8897}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][13]$_DFFE_PP__8898}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][14]$_DFFE_PP__8899}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][15]$_DFFE_PP__8900}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][16]$_DFFE_PP__8901}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][17]$_DFFE_PP__8902}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][18]$_DFFE_PP__8903}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][19]$_DFFE_PP__8904}]\
            [get_cells {bridge.entries[2][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][1]$_DFFE_PP__8905}]\
            [get_cells {bridge.entries[2][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][20]$_DFFE_PP__8906}]\
            [get_cells {bridge.entries[2][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][21]$_DFFE_PP__8907}]\
            [get_cells {bridge.entries[2][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][22]$_DFFE_PP__8908}]\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][23]$_DFFE_PP__8909}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][24]$_DFFE_PP__8910}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__8911}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][26]$_DFFE_PP__8912}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][27]$_DFFE_PP__8913}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][28]$_DFFE_PP__8914}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][29]$_DFFE_PP__8915}]\
+           [get_cells {bridge.entries[2][29]$_DFFE_PP__8680}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][2]$_DFFE_PP__8916}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][30]$_DFFE_PP__8917}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][31]$_DFFE_PP__8918}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][32]$_DFFE_PP__8919}]\
            [get_cells {bridge.entries[2][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][33]$_DFFE_PP__8920}]\
            [get_cells {bridge.entries[2][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][34]$_DFFE_PP__8921}]\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][35]$_DFFE_PP__8922}]\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][36]$_DFFE_PP__8923}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][37]$_DFFE_PP__8924}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][38]$_DFFE_PP__8925}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][39]$_DFFE_PP__8926}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][3]$_DFFE_PP__8927}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][40]$_DFFE_PP__8928}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][41]$_DFFE_PP__8929}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][42]$_DFFE_PP__8930}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][43]$_DFFE_PP__8931}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][44]$_DFFE_PP__8932}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][4]$_DFFE_PP__8933}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][5]$_DFFE_PP__8934}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][6]$_DFFE_PP__8935}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][7]$_DFFE_PP__8936}]\
+           [get_cells {bridge.entries[2][7]$_DFFE_PP__8701}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][8]$_DFFE_PP__8937}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][9]$_DFFE_PP__8938}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][0]$_DFFE_PP__8939}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][10]$_DFFE_PP__8940}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][11]$_DFFE_PP__8941}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][12]$_DFFE_PP__8942}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][13]$_DFFE_PP__8943}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][14]$_DFFE_PP__8944}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__8945}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][16]$_DFFE_PP__8946}]\
+           [get_cells {bridge.entries[3][16]$_DFFE_PP__8711}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][17]$_DFFE_PP__8947}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][18]$_DFFE_PP__8948}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][19]$_DFFE_PP__8949}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][1]$_DFFE_PP__8950}]\
+           [get_cells {bridge.entries[3][1]$_DFFE_PP__8715}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][20]$_DFFE_PP__8951}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][21]$_DFFE_PP__8952}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__8953}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__8718}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][23]$_DFFE_PP__8954}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][24]$_DFFE_PP__8955}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][25]$_DFFE_PP__8956}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][26]$_DFFE_PP__8957}]\
            [get_cells {bridge.entries[3][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][27]$_DFFE_PP__8958}]\
            [get_cells {bridge.entries[3][28]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][28]$_DFFE_PP__8959}]\
            [get_cells {bridge.entries[3][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][29]$_DFFE_PP__8960}]\
            [get_cells {bridge.entries[3][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][2]$_DFFE_PP__8961}]\
            [get_cells {bridge.entries[3][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][30]$_DFFE_PP__8962}]\
            [get_cells {bridge.entries[3][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][31]$_DFFE_PP__8963}]\
            [get_cells {bridge.entries[3][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][32]$_DFFE_PP__8964}]\
            [get_cells {bridge.entries[3][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][33]$_DFFE_PP__8965}]\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][34]$_DFFE_PP__8966}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][35]$_DFFE_PP__8967}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][36]$_DFFE_PP__8968}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][37]$_DFFE_PP__8969}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][38]$_DFFE_PP__8970}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][39]$_DFFE_PP__8971}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][3]$_DFFE_PP__8972}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][40]$_DFFE_PP__8973}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][41]$_DFFE_PP__8974}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][42]$_DFFE_PP__8975}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][43]$_DFFE_PP__8976}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][44]$_DFFE_PP__8977}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][4]$_DFFE_PP__8978}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][5]$_DFFE_PP__8979}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][6]$_DFFE_PP__8980}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][7]$_DFFE_PP__8981}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][8]$_DFFE_PP__8982}]\
-           [get_cells {bridge.entries[3][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][9]$_DFFE_PP__8983}]]\
+           [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
            [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__8984}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__8749}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__8985}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__8750}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__8986}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__8751}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__8987}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__8752}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PP__8988}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__8989}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP__8754}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__8990}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__8755}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PP__8991}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP__8756}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PP__8992}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PP__8993}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PP__8994}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PP__8995}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__8996}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__8761}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PP__8997}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP__8762}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PP__8998}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PP__8999}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PP__9000}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PP__9001}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PP__9002}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PP__9003}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__9004}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__9005}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[2]$_DFFE_PP__9006}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[30]$_SDFFCE_PN0P__9007}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P__9008}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PP__9009}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP__8774}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[4]$_DFFE_PP__9010}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PP__9011}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PP__9012}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PP__9013}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP__8778}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[8]$_DFFE_PP__9014}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PP__9015}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PP__9016}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[1]$_DFFE_PP__9017}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[2]$_DFFE_PP__9018}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[0]$_DFFE_PP__9019}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP__9020}]]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}]
 ###############################################################################
 # Environment

@@ -14,254 +14,252 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {fir.read_data[175]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[1][41]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__14287}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14942}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__14288}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__14943}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__14289}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__14290}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP__14946}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__14292}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__14948}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PP__14294}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP__14950}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PP__14296}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PP__14297}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP__14953}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__14299}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14954}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PP__14300}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP__14956}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP__14957}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PP__14304}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__14959}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PP__14305}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PP__14306}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__14963}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PP__14314}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__14969}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PP__14315}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PP__14316}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP__14974}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP__14323}]]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__14107}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14108}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14763}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__14109}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__14764}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14110}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14765}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][13]$_DFFE_PP__14766}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__14113}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__14768}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][16]$_DFFE_PP__14114}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][17]$_DFFE_PP__14115}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__14771}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__14772}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14118}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__14773}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__14120}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__14779}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14125}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14780}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][29]$_DFFE_PP__14783}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][2]$_DFFE_PP__14129}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][30]$_DFFE_PP__14130}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][32]$_DFFE_PP__14132}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__14133}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][36]$_DFFE_PP__14136}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][37]$_DFFE_PP__14792}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][3]$_DFFE_PP__14795}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][42]$_DFFE_PP__14798}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][4]$_DFFE_PP__14801}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
@@ -277,6 +275,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][18]$_DFFE_PP__14816}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
@@ -292,6 +291,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][31]$_DFFE_PP__14831}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
@@ -299,17 +299,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][38]$_DFFE_PP__14838}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][39]$_DFFE_PP__14839}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][43]$_DFFE_PP__14189}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][5]$_DFFE_PP__14192}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
@@ -317,12 +317,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][11]$_DFFE_PP__14854}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][16]$_DFFE_PP__14204}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
@@ -333,7 +333,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__14214}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
@@ -348,39 +347,42 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][38]$_DFFE_PP__14883}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][3]$_DFFE_PP__14230}]\
+           [get_cells {bridge.entries[2][3]$_DFFE_PP__14885}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][41]$_DFFE_PP__14887}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][5]$_DFFE_PP__14892}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][9]$_DFFE_PP__14241}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][12]$_DFFE_PP__14245}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][14]$_DFFE_PP__14247}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][15]$_DFFE_PP__14903}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][19]$_DFFE_PP__14907}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][1]$_DFFE_PP__14908}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][21]$_DFFE_PP__14255}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__14911}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
@@ -394,25 +396,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][34]$_DFFE_PP__14269}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][38]$_DFFE_PP__14273}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][42]$_DFFE_PP__14278}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][6]$_DFFE_PP__14283}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][7]$_DFFE_PP__14939}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}] 6.0000
@@ -445,60 +444,62 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__14107}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14108}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14763}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__14109}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__14764}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14110}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14765}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][13]$_DFFE_PP__14766}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__14113}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__14768}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][16]$_DFFE_PP__14114}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][17]$_DFFE_PP__14115}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__14771}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__14772}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14118}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__14773}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__14120}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__14779}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14125}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14780}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][29]$_DFFE_PP__14783}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][2]$_DFFE_PP__14129}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][30]$_DFFE_PP__14130}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][32]$_DFFE_PP__14132}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__14133}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][36]$_DFFE_PP__14136}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][37]$_DFFE_PP__14792}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][3]$_DFFE_PP__14795}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][42]$_DFFE_PP__14798}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][4]$_DFFE_PP__14801}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
@@ -514,6 +515,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][18]$_DFFE_PP__14816}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
@@ -529,6 +531,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][31]$_DFFE_PP__14831}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
@@ -536,17 +539,17 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][38]$_DFFE_PP__14838}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][39]$_DFFE_PP__14839}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][43]$_DFFE_PP__14189}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][5]$_DFFE_PP__14192}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
@@ -554,12 +557,12 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][11]$_DFFE_PP__14854}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][16]$_DFFE_PP__14204}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
@@ -570,7 +573,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__14214}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
@@ -585,39 +587,42 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][38]$_DFFE_PP__14883}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][3]$_DFFE_PP__14230}]\
+           [get_cells {bridge.entries[2][3]$_DFFE_PP__14885}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][41]$_DFFE_PP__14887}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][5]$_DFFE_PP__14892}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][9]$_DFFE_PP__14241}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][12]$_DFFE_PP__14245}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][14]$_DFFE_PP__14247}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][15]$_DFFE_PP__14903}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][19]$_DFFE_PP__14907}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][1]$_DFFE_PP__14908}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][21]$_DFFE_PP__14255}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__14911}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
@@ -631,84 +636,77 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][34]$_DFFE_PP__14269}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][38]$_DFFE_PP__14273}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][42]$_DFFE_PP__14278}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][6]$_DFFE_PP__14283}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][7]$_DFFE_PP__14939}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
            [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__14287}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14942}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__14288}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__14943}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__14289}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__14290}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP__14946}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__14292}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__14948}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PP__14294}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP__14950}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PP__14296}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PP__14297}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP__14953}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__14299}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14954}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PP__14300}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP__14956}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP__14957}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PP__14304}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__14959}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PP__14305}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PP__14306}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__14963}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PP__14314}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__14969}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PP__14315}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PP__14316}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP__14974}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PP__14323}]]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}]
 ###############################################################################
 # Environment

@@ -14,239 +14,253 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[91]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][26]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {bridge.result_data[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[28]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[30]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[4]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[8]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PN1P_}]\
-           [get_cells {bridge.result_reason[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PN1P_}]]\
+    -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14942}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__14943}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP__14946}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__14948}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP__14950}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP__14953}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14954}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP__14956}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP__14957}]\
+           [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__14959}]\
+           [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__14963}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__14969}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP__14974}]\
+           [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__14682}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14683}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14763}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__14764}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14685}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14765}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][13]$_DFFE_PP__14766}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__14687}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__14768}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__14691}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__14771}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__14772}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14693}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__14773}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__14696}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][24]$_DFFE_PP__14698}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__14779}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14700}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14780}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][29]$_DFFE_PP__14783}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__14706}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__14708}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][34]$_DFFE_PP__14709}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][35]$_DFFE_PP__14710}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][37]$_DFFE_PP__14792}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][3]$_DFFE_PP__14795}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__14716}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][42]$_DFFE_PP__14798}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__14720}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][4]$_DFFE_PP__14801}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][5]$_DFFE_PP__14722}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
@@ -254,7 +268,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][11]$_DFFE_PP__14729}]\
            [get_cells {bridge.entries[1][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][14]$_DFFE_PP_}]\
@@ -262,6 +275,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][18]$_DFFE_PP__14816}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
@@ -277,6 +291,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][31]$_DFFE_PP__14831}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
@@ -284,8 +299,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][38]$_DFFE_PP__14838}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__14759}]\
+           [get_cells {bridge.entries[1][39]$_DFFE_PP__14839}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
@@ -301,8 +317,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][11]$_DFFE_PP__14854}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][12]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
@@ -317,13 +333,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__14789}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][2]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
@@ -332,17 +346,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][37]$_DFFE_PP__14802}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][38]$_DFFE_PP__14883}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][3]$_DFFE_PP__14885}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][41]$_DFFE_PP__14887}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][5]$_DFFE_PP__14892}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
@@ -354,15 +371,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__14823}]\
+           [get_cells {bridge.entries[3][15]$_DFFE_PP__14903}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][19]$_DFFE_PP__14907}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][1]$_DFFE_PP__14908}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__14911}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
@@ -384,15 +404,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][41]$_DFFE_PP__14852}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][5]$_DFFE_PP__14857}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][7]$_DFFE_PP__14939}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}] 6.0000
@@ -425,62 +444,63 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__14682}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14683}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14763}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][11]$_DFFE_PP__14764}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14685}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14765}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][13]$_DFFE_PP__14766}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__14687}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__14768}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__14691}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__14771}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__14772}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14693}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__14773}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__14696}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][24]$_DFFE_PP__14698}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__14779}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14700}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14780}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][29]$_DFFE_PP__14783}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__14706}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][33]$_DFFE_PP__14708}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][34]$_DFFE_PP__14709}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][35]$_DFFE_PP__14710}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][37]$_DFFE_PP__14792}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][3]$_DFFE_PP__14795}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__14716}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][42]$_DFFE_PP__14798}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__14720}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][4]$_DFFE_PP__14801}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][5]$_DFFE_PP__14722}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
@@ -488,7 +508,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][11]$_DFFE_PP__14729}]\
            [get_cells {bridge.entries[1][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][14]$_DFFE_PP_}]\
@@ -496,6 +515,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][18]$_DFFE_PP__14816}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
@@ -511,6 +531,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][31]$_DFFE_PP__14831}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
@@ -518,8 +539,9 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][38]$_DFFE_PP__14838}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__14759}]\
+           [get_cells {bridge.entries[1][39]$_DFFE_PP__14839}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
@@ -535,8 +557,8 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][11]$_DFFE_PP__14854}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][12]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
@@ -551,13 +573,11 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][25]$_DFFE_PP__14789}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][2]$_DFFE_PP__14794}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
@@ -566,17 +586,20 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][37]$_DFFE_PP__14802}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][38]$_DFFE_PP__14883}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][3]$_DFFE_PP__14885}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][41]$_DFFE_PP__14887}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][5]$_DFFE_PP__14892}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
@@ -588,15 +611,18 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__14823}]\
+           [get_cells {bridge.entries[3][15]$_DFFE_PP__14903}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][19]$_DFFE_PP__14907}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][1]$_DFFE_PP__14908}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__14911}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
@@ -618,57 +644,69 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][41]$_DFFE_PP__14852}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][5]$_DFFE_PP__14857}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][7]$_DFFE_PP__14939}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[18]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[19]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[27]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[28]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[30]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[4]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[6]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[8]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PN1P_}]\
-           [get_cells {bridge.result_reason[1]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_reason[2]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[0]$_DFFE_PN0P_}]\
-           [get_cells {bridge.result_status[1]$_DFFE_PN1P_}]]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14942}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__14943}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP__14946}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__14948}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[17]$_DFFE_PP__14950}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP__14953}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14954}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP__14956}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP__14957}]\
+           [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__14959}]\
+           [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__14963}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__14969}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP__14974}]\
+           [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}]
 ###############################################################################
 # Environment

@@ -1,13 +1,10 @@
 # Hapuku-DSP
 
-**Status at this commit: not signed off.** The RTL of this commit mends two faults
-found in every revision (DR28, the lock frame's stem 0 table read, and DR29, the
-FIFO reset asserting into registers it does not clear) and has passed the benches
-of all six configurations, but it has not been laid out. The newest layouts (run
-144) are of commit 131d182's RTL, whose FIFO flush ended one edge late. On them the
-final revision and the grade ended SIGNOFF PASS, the base and the grade revision 2
-failed, and the final revision 2 was not built. The Release 1.2 layouts, signed off
-at 6ca98f7, hold both faults. Figures below name their run and commit.
+**Status at this commit: three of five designs signed off.**** The RTL mends two faults found in every
+revision (DR28, the lock frame's stem 0 table read, and DR29, the FIFO reset
+asserting into registers it does not clear). Run 145 laid out all five designs
+from it (RTL of commit b813dfe, flow of commit c252f4a) and ran sign-off on
+each: the base, the final revision and the final revision 2 end SIGNOFF PASS; the 48 kHz grade and the grade revision 2 end SIGNOFF FAIL (setup -0.074 ns on two SRAMs' read paths, and a dangling buffer that the grade's routed ECO left). Figures below name their run and commit.
 
 Hapuku-DSP is the DSD256 mix, EQ and requantizer core of a mastering-console
 processor on IHP SG13G2. Eight one-bit stems pass through 64-tap one-bit FIRs
@@ -22,57 +19,71 @@ The final revision adds crossfades to the base. The 48 kHz-family grade runs the
 final revision at 147.456 MHz (6.7816 ns) in the base's slot. Revision 2 of both
 adds a crossfade status bit (`STATUS` bit 5, `RAMP`) and `INFO` at 0x21 as a
 functional ECO on the released routed database. Every design has the same
-1609.92 x 1016.82 um die, long side west to east. The base RTL is frozen at
-commit 7277a1a.
+1609.92 x 1016.82 um die, long side west to east. The base RTL was frozen at
+commit 7277a1a until the mends of DR28 and DR29, which change the RTL of every
+revision.
 
-![Routed layout](runs/layout_small.png)
+![Routed layout of the base, run 145](runs/layout_small.png)
 
 ## Targets and results
 
-Run 144 (commit 131d182's RTL, sign-off at c293e27) against the Release 1.2 runs
-(138, commit 6ca98f7, RTL without the mends). The cell count is sign-off's, without
-the SRAMs.
+Sign-off of run 145 (`signoff run --record`, figures in `runs/signoff.csv`), on
+the layouts of the RTL of b813dfe made by the flow of commit c252f4a. The cell
+count is sign-off's, without the SRAMs.
 
 | Target | Base | Final revision | 48 kHz grade | Final revision 2 | Grade revision 2 |
 |---|---|---|---|---|---|
-| run 144 verdict | SIGNOFF FAIL (slack) | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | not built (ECO planner) | SIGNOFF FAIL (bench, coverage, mutants, gatesim) |
-| setup, slow corner | -0.093 ns (recovery, rst_n into the ring FIFO's reset synchronizer) | +0.270 ns | +0.032 ns | - | see run 144 |
-| hold at every corner | +0.072 ns | +0.049 ns | +0.082 ns | - | see run 144 |
-| about 31,500 cells (final: about 8% more) | 31,917 | 33,249 | 34,174 | - | - |
-| routed utilization 51% (others near 55%, at most 56%) | 52.14% (own check FAIL) | passes | passes | - | not run (make stopped at the scan check) |
-| power in the bench workload | 32.2 mW | 33.7 mW | 36.7 mW | - | - |
+| run 145 verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (slack, structure), 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (slack, structure), 30 passed |
+| setup, slow corner | +0.502 ns | +0.195 ns | -0.074 ns (SRAM 5 and 6 read paths) | +0.197 ns | -0.074 ns (as the grade) |
+| hold at every corner | +0.066 ns | +0.016 ns | +0.078 ns | +0.054 ns | +0.078 ns |
+| about 31,500 cells (final: about 8% more) | 31,588 | 33,201 | 34,365 | 33,158 (patched RTL's netlist) | 34,302 (patched RTL's netlist) |
+| routed utilization 51% (others near 55%, at most 56%) | 50.79% | 54.78% | 55.85% | 54.81% | 55.87% |
+| power in the bench workload | 32.0 mW | 34.7 mW | 37.6 mW | 34.7 mW | 37.7 mW |
 | Release 1.2 verdict (run 138, without the mends) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+Utilization is the project's own check on the routed database (`make checks`).
+The base was signed off with `make signoff-base`; the other four ran the same own
+checks and `signoff run --record` by the same commands with the finished
+databases held, as the record of run 145 says.
 
 Earlier releases, their verdicts and the Release 1.3 work on the spare cells and
 the metal-only revision 3 are in [the release history](doc/releases.rst).
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface, crossfade and review
-documents state the mended behaviour (DR12, DR28, DR29, and the eight document
-items on muting, refusals, status clears, resets, overload and `EQ_COEF`); the
-`lock_frame` run and the probe checks on the FIFO reset crossings fail on the RTL
-before the mends and pass after them on every configuration; the benches of all
-six configurations pass (`signoff run --only design,bench`).
+Closed at this commit:
 
-Open (details in `signoff/pending` and runs 143 and 144):
+- DR28 and DR29 are mended in the RTL of every revision, and the `lock_frame` run
+  and the probe checks on the FIFO reset crossings fail before the mends and pass
+  after them on every configuration (runs 143 and 144).
+- The base, the final revision and the final revision 2 are laid out from this
+  RTL and end SIGNOFF PASS (run 145). The base's routed utilization is back inside
+  51% +-1 with shared tie cells, and its sign-off reads the reset crossing bound
+  that its constraints state (3 ns on chip), as the final revision's has since
+  Release 1.0. The final revision 2's ECO planner finds its `INFO` tie in the new
+  netlist, and the new flops of both revisions 2 go on the shortest chains.
+- The router markers that the routed ECO could not clear (a net run into an
+  SRAM's outline on Metal4) are routed again by the markers stage, with 0 markers
+  and 0 antenna nets on all five designs.
 
-- Every design must be laid out again from this commit's RTL and signed off. No
-  layout of it exists.
-- The base's tight `rst_n` crossing bound missed recovery by 0.093 ns in run 144,
-  and its routed utilization was 52.14% against 51% +-1.
-- The final revision 2's ECO planner finds no single `INFO` term at
-  `answer_data[4]` in the new netlist, so that revision has no new layout.
-- The grade revision 2's ECO put its two flops on chains that were already the
-  longest (spread 2 against 1).
+Open (details in `signoff/pending` and the record of run 145):
+
+- The 48 kHz grade misses setup by 0.074 ns on SRAM 5's and 6's read paths, whose
+  SRAM clock comes about 0.9 ns after the capturing registers' behind the tree's
+  delay buffers. A routed-ECO step that took those buffers out was tried twice and
+  taken out again. The grade revision 2, built on the grade's database, inherits
+  the miss.
+- The grade's routed ECO left a repair buffer (`place11489`) with no signal
+  connections when `remove_buffers` failed on it (GRT-0703); sign-off's structure
+  check fails on its undriven input, in both grade designs.
+- The hand-off figures of `doc/integration.rst` (IR drop, DRC, port timing) are of
+  run 112 and were not measured again on run 145's layouts; the views are run 145's.
 - The spares stage and the metal-only revision 3 last ran on the layouts of commit
   7bcc2a7 and are out of `make signoff`; revision 3's bench passes with the mends.
-- CI on c293e27 failed (revisions 2 and 3 benches, the first-cycle read after a
-  ring reset). At b813dfe, whose RTL mends that, `.ci/run` passed on a clean clone
-  with an empty HOME (exit 0, 4 minutes 25 seconds).
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
+- CI (`.ci/run`, clean clone, empty HOME) is being run on this commit; its result is in the next commit.
 
 ## Build and test
 
