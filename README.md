@@ -83,7 +83,7 @@ Open (details in `signoff/pending` and the record of run 145):
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
-- CI (`.ci/run`, clean clone, empty HOME) is being run on this commit; its result is in the next commit.
+- CI (`.ci/run`, clean clone, empty HOME) passed at 9b04ad9 (exit 0, 4 minutes 20 seconds); this commit changes only this line.
 
 ## Build and test
 
