@@ -518,12 +518,11 @@ foreach obstruction $::marker_blocks {
 
 # more rounds for nets that still have a marker, each with wider boxes
 # closed around the markers (run 143: shorts with an SRAM's supply pins on
-# Metal4 came back with 1 um). The incremental global route gave such a net
-# the same guides again, into an SRAM's outline on Metal4, whatever was closed
-# (run 145), while a full global route with Metal4 closed over the SRAMs took
-# it round them. So each round routes every net globally again: only the
-# marker nets have lost their wires, and the detailed router routes only
-# those, on their new guides.
+# Metal4 came back with 1 um). Each round routes every net globally again with
+# Metal4 closed over the SRAMs; only the marker nets have lost their wires, so
+# the detailed router routes only those. In run 145 this gave the final
+# revision's marker net its old guides again in this session; the markers
+# stage (flow/markers.tcl), a session of its own, cleared it.
 foreach margin {1.0 4.0 10.0} {
   set ::marker_blocks {}
   set marker_nets [marker_nets $out/drc.rpt $margin]
