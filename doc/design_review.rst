@@ -398,7 +398,7 @@ the metal-only change, each as it stood before the fix.
 Faults found in every revision
 ------------------------------
 
-DR28 and DR29 were found in the RTL that every design shares, after Release 1.2.
+DR28 to DR30 were found in the RTL that every design shares, after Release 1.2.
 Each failing case below fails the bench or the probe build on the RTL before the
 fix and passes after it, on the base, the final revision, the grade, both
 revisions 2 and revision 3.
@@ -440,3 +440,18 @@ revisions 2 and revision 3.
      - ``ring_rate`` in the probe build: resets between clock edges with an
        entry waiting and while word 9 passes, and the edge probes on the
        command, apply, gate enable and ring-side signals
+   * - DR30
+     - Before the lock the core serves the ring on a 12-cycle count of its
+       own. Where the first strobe fell on one of its apply edges with a table
+       write or read waiting, the entry was applied at the lock edge and
+       decided on the mute state of before the lock. With ``MUTE`` cleared
+       before the lock it was accepted in the unmuted lock frame, and its SRAM
+       access took the place of stem 0's first table read. The left bus input
+       of frame 0 was wrong, and the output left the model.
+     - high
+     - Nothing is applied at the lock edge. The entry waits for E4 of the lock
+       frame and is decided there, so a table access is refused with reason 3
+       when ``MUTE`` was cleared before the lock.
+     - ``lock_frame``: a table write, then a table read, waiting for the
+       apply edge on which the first strobe falls, each refused, with the
+       output compared from the lock frame and the table word read back

@@ -52,8 +52,9 @@ there. A strobe seen at any other phase, or a phase-0 edge without the strobe, s
 latency never changes. To lock to a strobe that has moved, apply a core reset.
 
 Before lock ``master_strobe`` and ``master_bit`` are low. The core still serves the
-ring on a 12-cycle count of its own, so packets are answered as usual, and a commit
-made before the lock is copied on that count. ``CONTROL.MUTED`` reads 1 until the
+ring on a 12-cycle count of its own, which applies entries at the 7th, 19th, 31st and
+every twelfth ``clk`` edge after ``rst_n`` rises, so packets are answered as usual, and a
+commit made before the lock is copied on that count. ``CONTROL.MUTED`` reads 1 until the
 lock, whatever ``MUTE`` holds. Once locked,
 ``master_strobe`` is high at every edge whose phase is (18 + 4N) mod 12, which is
 phase 10 for the one EQ section per bus of this design, and ``master_bit``
@@ -257,6 +258,11 @@ commits in consecutive frames        each gives its own copy. At the specified c
                                      applied between a commit and its copies. If the core
                                      clock is slow enough for one to be applied in frame f+1,
                                      it is included in the copies of sections 1 and 2
+entry waiting at the lock edge       nothing is applied at the lock edge, even where the
+                                     count before the lock reaches its apply phase there.
+                                     The entry is applied at E4 of the lock frame, so with
+                                     ``MUTE`` cleared before the lock a table access is
+                                     refused (3)
 full write FIFO                      the packet is refused (2) and nothing is queued
 write during a core reset            refused (1), never applied
 write during a ring reset            ignored and not passed on

@@ -92,7 +92,10 @@ ring_rate       back-to-back packets, a full FIFO with ``clk`` stopped (four    
                 and 17 resets between clock edges (FIFO reset crossings below)
 lock_frame      both resets, tables and one gain per bus loaded and ``MUTE``       0.5 s
                 cleared before the lock, every stem at -1, both buses compared
-                with the model from the lock frame
+                with the model from the lock frame; two more locks whose first
+                strobe falls on an apply edge of the count before the lock, with
+                a table write and then a table read waiting for that edge, each
+                refused with reason 3 in the lock frame
 commit          a live commit of new bands while a tone plays, and a shadow write  1.0 s
                 after it that must wait for the next commit
 overload        gains that overload the left bus upwards and the right bus         1.0 s
@@ -135,6 +138,23 @@ every stem at -1 (``stem_bit`` 0x00 at each E0), so every FIR value is -2^22 and
 carry -2^22 from the lock frame on. The first strobe locks, and the launch at E(18 + 4N)
 of the lock frame and the 255 after it must equal the model started at that frame. The
 first of them is 00.
+
+Before the lock the core serves the ring on a count of its own, which applies an entry
+at the 7th, 19th, 31st and every twelfth ``clk`` edge after ``rst_n`` rises (interface
+document, Stems and framing). Nothing may be applied at the lock edge, even where it is
+one of those edges, so an entry waiting there is applied at E4 of the lock frame. The run
+therefore locks twice more, each time after both resets, with the tables kept in the
+SRAMs and the gains and ``CONTROL`` written again. The first time it sends a table write
+to 0x055 (table 0, entry 0x55, with the word of entry 0 plus 0x50000000), the second
+time a table read of 0x055. The word that pushes the entry (word 2 of the write, the
+header of the read) reaches the core 5 to 10 cycles before an apply edge of the count,
+so that the entry is waiting there and missed the edge before, and the first strobe
+falls on that apply edge. The bench times both from its own edge counts and fails if
+either misses. The lock frame is unmuted, so the access must be refused with reason 3,
+which also sets ``STATUS.REFUSED``. Every stem is at -1, so the datapath reads entry 0
+alone and the output must be the same 256 frames as in the first lock. Afterwards the
+bench mutes and reads 0x055 back as it was loaded. A core that took the write gets the
+loaded word back, so that the read's lock starts from the same tables.
 
 ``model/make_cases.py`` writes ``lock_frame/expect.hex`` (256 frames) and checks that the
 case tells a lost stem 0 read apart: with the left input at 0 in frame 0 the model's first
@@ -186,7 +206,13 @@ Probe                     Bound into             Rule or use
 ========================= ====================== ===================================================
 
 A change counts as at an edge when it falls in the same time step as that edge, which
-is the clock-to-output delay of the zero-delay RTL.
+is the clock-to-output delay of the zero-delay RTL. On the ``clk`` side
+(``command_timing``, ``apply_timing`` and ``enable_timing``) a change in the time step
+of a change of ``stem_strobe`` passes as well. That port is a synchronous input, driven
+from ``clk`` and timed against it by its 2.6 ns input delay, and before the lock
+``apply`` follows it. No reset of the bench falls in such a step, since each is asserted
+at least 0.3 ns away from every edge of either clock. ``fifo_timing`` takes no such
+exception.
 
 FIFO reset crossings
 ~~~~~~~~~~~~~~~~~~~~

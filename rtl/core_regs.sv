@@ -91,8 +91,13 @@ module core_regs
     end
   end
 
+  // The lock edge is E0 of the first frame, and the count may reach its apply
+  // phase there too. An entry applied at that edge would be decided on the mute
+  // state of before the lock and would meet the lock frame's first table reads,
+  // so nothing is applied at the lock edge: the entry waits for the lock frame's
+  // own apply edge.
   assign frame_phase = locked ? phase : free_phase;
-  assign apply = cmd_valid && frame_phase == 4'(APPLY_PHASE);
+  assign apply = cmd_valid && frame_phase == 4'(APPLY_PHASE) && (locked || !shift_enable);
 
   // address decode
   assign is_table = !cmd_addr[11];

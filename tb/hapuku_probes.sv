@@ -268,11 +268,13 @@ endmodule
 
 // Signals that cross no reset between edges
 // Each side of the command FIFO must see the other side's reset only at its own clock
-// edges. A change of the value must fall in the time step of a rising edge of clk, and is
-// judged while active is high and the bench has armed its checks.
+// edges. A change of the value must fall in the time step of a rising edge of clk, or on
+// the core side (STROBE_STEP) in the time step of a change of stem_strobe, and is judged
+// while active is high and the bench has armed its checks.
 module edge_check #(
   parameter int    WIDTH = 1,
-  parameter string WHAT = ""
+  parameter string WHAT = "",
+  parameter bit    STROBE_STEP = 1'b1
 ) (
   input logic             clk,
   input logic             active,
@@ -280,6 +282,9 @@ module edge_check #(
 );
 
   realtime last_edge = -1.0;
+  realtime strobe_change = -1.0;
+  logic strobe_seen = 1'b0;
+  bit strobe_step;
 
   initial begin
     hapuku_tb.probe_edges++;
@@ -289,8 +294,17 @@ module edge_check #(
     last_edge = $realtime;
   end
 
+  // Both edges are listed, since Verilator never updated strobe_change under a plain @(stem_strobe).
+  always @(posedge hapuku_tb.stem_strobe or negedge hapuku_tb.stem_strobe) begin
+    strobe_change = $realtime;
+    strobe_seen = hapuku_tb.stem_strobe;
+  end
+
   always @(value) begin
-    if (hapuku_tb.outputs_armed && active === 1'b1 && $realtime != last_edge) begin
+    // A change with stem_strobe passes: it is a synchronous input, timed against clk by its input delay.
+    // Its own process may not have run yet in this step, so its value is compared as well as its time.
+    strobe_step = STROBE_STEP && ($realtime == strobe_change || hapuku_tb.stem_strobe !== strobe_seen);
+    if (hapuku_tb.outputs_armed && active === 1'b1 && $realtime != last_edge && !strobe_step) begin
       hapuku_tb.fail($sformatf("%m: %s changed to %h between clock edges, %.3f ns after the last one",
                                WHAT, value, $realtime - last_edge));
     end
@@ -428,7 +442,7 @@ bind core_regs edge_check #(.WIDTH(4), .WHAT("apply, write_accepted, table_write
   .value({apply, write_accepted, table_write, table_read})
 );
 bind clock_gate gate_enable_check enable_timing (.clk(clk), .enable(enable));
-bind ring_slave edge_check #(.WIDTH(3), .WHAT("full, result_valid, fifo_in_reset")) fifo_timing (
+bind ring_slave edge_check #(.WIDTH(3), .WHAT("full, result_valid, fifo_in_reset"), .STROBE_STEP(1'b0)) fifo_timing (
   .clk(ring_clk),
   .active(1'b1),
   .value({full, result_valid, fifo_in_reset})

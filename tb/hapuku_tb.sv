@@ -1636,8 +1636,174 @@ module hapuku_tb;
   // ------------------------------------------------------------------------------------------
 
   localparam logic [31:0] LOCK_GAIN = 32'h0001_0000;
+  localparam logic [11:0] LOCK_TABLE_ADDR = 12'h055;
 
   logic [31:0] lock_params [PARAM_WORDS];
+
+  // both resets, the stems held back; returns the edge count at the core reset release
+  task automatic lock_frame_resets(output int release_edge);
+    ring_drain();
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    awaiting_lock = 1'b0;
+    first_launch_edge = -1;
+    silence_on = 1'b0;
+    stems_on = 1'b0;
+    ring_reset_assert();
+    wait_ring_cycles(3);
+    core_reset_release();
+    release_edge = edge_count;
+    ring_reset_release();
+  endtask
+
+  // stem 0 to the left bus and stem 1 to the right, MUTE cleared
+  task automatic lock_frame_settings();
+    write_register(ADDR_GAIN + 0, LOCK_GAIN);
+    model_write(ADDR_GAIN + 0, LOCK_GAIN);
+    write_register(ADDR_GAIN + 3, LOCK_GAIN);
+    model_write(ADDR_GAIN + 3, LOCK_GAIN);
+    check_register(ADDR_GAIN + 0, LOCK_GAIN, "gain of stem 0 left before the lock");
+    check_register(ADDR_GAIN + 3, LOCK_GAIN, "gain of stem 1 right before the lock");
+    write_register(ADDR_CONTROL, 32'h0);
+    check_register(ADDR_CONTROL, 32'h2, "CONTROL with MUTE cleared before the lock");
+  endtask
+
+  // launches from E(18 + 4N) of the lock frame on, against the model started at that frame
+  task automatic lock_frame_compare(input int lock, input int frames, input string what);
+    int launch;
+    logic [1:0] expected;
+    wait_frame(lock + frames + 3);
+    check_launch_phase();
+    launch = launch_after(e0_edge[lock] + latency_expected - 1);
+    if (launch + frames > launch_count || launch_edge[launch] != e0_edge[lock] + latency_expected) begin
+      fail($sformatf("%s: no launch at its edge E%0d", what, latency_expected));
+      return;
+    end
+    latency_measured = latency_expected;
+    for (int frame = 0; frame < frames; frame++) begin
+      expected = expect_words[frame / 16][2 * (frame % 16) +: 2];
+      if (launch_bits[launch + frame] !== expected) begin
+        fail($sformatf("%s: frame %0d from the lock launched master_bit %b, the model started at the lock frame gives %b",
+                       what, frame, launch_bits[launch + frame], expected));
+        break;
+      end
+    end
+    note($sformatf("%s: %0d frames compared from the lock on both buses", what, frames));
+  endtask
+
+  // A table access waiting for an apply edge of the count before the lock (edges 7, 19,
+  // 31 ... after the core reset release), with the first strobe at that edge. It must go on
+  // waiting until E4 of the unmuted lock frame and be refused there (reason 3). With every
+  // stem at -1 the datapath reads only entry 0, so the output is the lock_frame stream
+  // either way.
+  task automatic lock_frame_waiting_access(input logic [1:0] op, input int frames);
+    string what;
+    logic [31:0] loaded;
+    logic [31:0] value;
+    int word;
+    int release_edge;
+    int clk_edge;
+    int ring_edge;
+    int apply_edge;
+    int arrival_edge;
+    int candidate;
+    int id;
+    int lock;
+    real clk_rise;
+    real ring_rise;
+    real apply_ns;
+    real arrival_ns;
+    real lead;
+    what = op == OP_WRITE ? "table write" : "table read";
+    word = op == OP_WRITE ? 2 : 0;
+    loaded = table_entry(TABLES_REAL, int'(LOCK_TABLE_ADDR));
+
+    lock_frame_resets(release_edge);
+    lock_frame_settings();
+
+    // apply edge and ring edge
+    // The entry arrives 5 to 10 cycles before the apply edge, so it is valid there and
+    // missed the one before. The plan keeps a fifth of a cycle inside those bounds, since
+    // the simulator rounds each half period of clk to the picosecond.
+    @(negedge clk);
+    clk_edge = edge_count;
+    clk_rise = last_clk_rise;
+    @(negedge ring_clk);
+    ring_edge = ring_edge_count;
+    ring_rise = last_ring_rise;
+    apply_edge = release_edge + 7;
+    while (apply_edge <= clk_edge) begin
+      apply_edge += 12;
+    end
+    arrival_edge = -1;
+    for (int attempt = 0; attempt < 24 && arrival_edge < 0; attempt++) begin
+      apply_ns = clk_rise + real'(apply_edge - clk_edge) * clk_period_ns;
+      candidate = ring_edge + int'($ceil((apply_ns - 9.8 * clk_period_ns - ring_rise) / ring_period_ns));
+      if (candidate - word > ring_edge + 2 && ring_rise + real'(candidate - ring_edge) * ring_period_ns <= apply_ns - 5.2 * clk_period_ns) begin
+        arrival_edge = candidate;
+      end else begin
+        apply_edge += 12;
+      end
+    end
+    if (arrival_edge < 0) begin
+      fail($sformatf("%s before the lock: no ring edge falls 5 to 10 cycles before an apply edge", what));
+      return;
+    end
+
+    // packet whose entry arrives at the planned ring edge
+    while (ring_edge_count < arrival_edge - word - 2) begin
+      @(negedge ring_clk);
+    end
+    #1;
+    ring_push(op, LOCK_TABLE_ADDR, op == OP_WRITE ? loaded + 32'h5000_0000 : 32'h0, id);
+    expect_packet(id, REFUSED, REASON_UNMUTED, 32'h0, 32'h0, {what, " waiting at the lock edge"});
+    wait_word_edge(id, word);
+    arrival_ns = last_ring_rise;
+    if (packet_first_edge[id] + word != arrival_edge) begin
+      fail($sformatf("%s before the lock: word %0d taken at ring edge %0d, planned for %0d", what, word, packet_first_edge[id] + word, arrival_edge));
+    end
+
+    // first strobe at the apply edge
+    do begin
+      @(negedge clk);
+    end while (edge_count < apply_edge - 3);
+    #1;
+    lock = frame_count;
+    cycles_to_e0 = 1;
+    stems_on = 1'b1;
+    while (edge_count < apply_edge) begin
+      @(negedge clk);
+    end
+    apply_ns = last_clk_rise;
+    lead = (apply_ns - arrival_ns) / clk_period_ns;
+    if (frame_count != lock + 1 || e0_edge[lock] != apply_edge) begin
+      fail($sformatf("%s before the lock: the lock strobe missed the apply edge %0d of the count", what, apply_edge));
+    end
+    if (lead < 5.0 || lead > 10.0) begin
+      fail($sformatf("%s before the lock: its entry arrived %.2f cycles before the lock edge, not 5 to 10", what, lead));
+    end
+    note($sformatf("%s: entry taken %.2f cycles before the lock at edge %0d of the count, one of its apply edges", what, lead, apply_edge - release_edge));
+
+    lock_frame_compare(lock, frames, $sformatf("lock frame %0d with a %s waiting", lock, what));
+
+    // refusal and STATUS
+    wait_packet(id);
+    refused_flag = 1'b1;
+    check_status_now(STATUS_LOCKED | STATUS_REFUSED, {"STATUS after the ", what, " refused in the lock frame"});
+
+    // The word can be read back only while muted. A core that took the write gets the
+    // loaded word back, so nothing after this depends on the failure.
+    write_register(ADDR_CONTROL, 32'h1);
+    wait (muted_known);
+    check_register(ADDR_CONTROL, 32'h3, "CONTROL after the mute");
+    read_register(LOCK_TABLE_ADDR, value);
+    if (value !== loaded) begin
+      fail($sformatf("table word %h reads %h after the %s waiting at the lock edge, %h was loaded", LOCK_TABLE_ADDR, value, what, loaded));
+      write_register(LOCK_TABLE_ADDR, loaded);
+      check_register(LOCK_TABLE_ADDR, loaded, "table word written back");
+    end
+  endtask
 
   // MUTE is cleared before the lock, so the lock frame itself is the first unmuted frame
   // and both buses must follow the model from it, with no candidate frames. The run reads
@@ -1646,8 +1812,7 @@ module hapuku_tb;
     string folder;
     int frames;
     int lock;
-    int launch;
-    logic [1:0] expected;
+    int release_edge;
     folder = {cases_root, "lock_frame/"};
     $readmemh({folder, "params.hex"}, lock_params);
     if (lock_params[P_MAGIC] != CASE_MAGIC || int'(lock_params[P_SECTIONS]) != sections) begin
@@ -1660,52 +1825,19 @@ module hapuku_tb;
       stem_words[index] = 32'h0;
     end
 
-    // both resets, the stems held back
-    ring_drain();
-    @(negedge clk);
-    #1;
-    rst_n = 1'b0;
-    awaiting_lock = 1'b0;
-    first_launch_edge = -1;
-    silence_on = 1'b0;
-    stems_on = 1'b0;
-    ring_reset_assert();
-    wait_ring_cycles(3);
-    core_reset_release();
-    ring_reset_release();
-
-    // tables, stem 0 to the left bus and stem 1 to the right, MUTE cleared
+    lock_frame_resets(release_edge);
     load_tables(TABLES_REAL);
-    write_register(ADDR_GAIN + 0, LOCK_GAIN);
-    model_write(ADDR_GAIN + 0, LOCK_GAIN);
-    write_register(ADDR_GAIN + 3, LOCK_GAIN);
-    model_write(ADDR_GAIN + 3, LOCK_GAIN);
-    check_register(ADDR_GAIN + 0, LOCK_GAIN, "gain of stem 0 left before the lock");
-    check_register(ADDR_GAIN + 3, LOCK_GAIN, "gain of stem 1 right before the lock");
-    write_register(ADDR_CONTROL, 32'h0);
-    check_register(ADDR_CONTROL, 32'h2, "CONTROL with MUTE cleared before the lock");
+    lock_frame_settings();
 
     // every stem at -1 from the lock frame on
     lock = frame_count;
     stems_on = 1'b1;
-    wait_frame(lock + frames + 3);
-    check_launch_phase();
-    launch = launch_after(e0_edge[lock] + latency_expected - 1);
-    if (launch + frames > launch_count || launch_edge[launch] != e0_edge[lock] + latency_expected) begin
-      fail($sformatf("lock frame %0d: no launch at its edge E%0d", lock, latency_expected));
-      return;
-    end
-    latency_measured = latency_expected;
-    for (int frame = 0; frame < frames; frame++) begin
-      expected = expect_words[frame / 16][2 * (frame % 16) +: 2];
-      if (launch_bits[launch + frame] !== expected) begin
-        fail($sformatf("lock frame %0d: frame %0d from the lock launched master_bit %b, the model started at the lock frame gives %b",
-                       lock, frame, launch_bits[launch + frame], expected));
-        break;
-      end
-    end
-    note($sformatf("lock frame %0d: %0d frames compared from the lock on both buses", lock, frames));
+    lock_frame_compare(lock, frames, $sformatf("lock frame %0d", lock));
     write_register(ADDR_CONTROL, 32'h1);
+
+    // a table write, then a table read, waiting at the lock edge; the SRAM keeps the tables
+    lock_frame_waiting_access(OP_WRITE, frames);
+    lock_frame_waiting_access(OP_READ, frames);
   endtask
 
   bit lock_frame_request = 1'b0;
