@@ -223,12 +223,57 @@ if {[file exists $build/droute/drc.rpt]} {
   }
 }
 # One at a time: the incremental global route can refuse a removal whose net
-# it cannot join up again (GRT-0703), and that buffer then stays.
+# it cannot join up again (GRT-0703), and that buffer then stays. The refusal
+# can also come after the loads were moved to the input net, and in run 145 it
+# left a buffer with no signal connections, so a buffer that drives nothing
+# after a refusal is deleted. One whose input lost its driver while its
+# output still has loads stops the stage.
+proc other_pins {net iterm} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - ([$iterm getNet] eq $net ? 1 : 0)}]
+}
+
+proc settle_refused_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    puts "repair buffer $name taken out despite the refusal"
+    return
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  set driven [expr {$input_net ne "NULL" && ([$input_net getFirstOutput] ne "NULL" || [llength [$input_net getBTerms]] > 0)}]
+  set loads [other_pins $output_net $output]
+  if {$driven && $loads > 0} {
+    puts "repair buffer $name kept whole"
+    return
+  }
+  if {$loads > 0} {
+    error "repair buffer $name drives $loads pins but its input has no driver after the refused removal"
+  }
+  foreach iterm [list $input $output] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  puts "repair buffer $name drove nothing after the refused removal, deleted"
+}
+
 if {[dict size $marked_buffers] > 0} {
   puts "repair buffers on marked nets: [dict keys $marked_buffers]"
   foreach name [dict keys $marked_buffers] {
     if {[catch {remove_buffers $name} message]} {
-      puts "repair buffer $name kept: $message"
+      puts "repair buffer $name refused: $message"
+      settle_refused_buffer $name
     } else {
       puts "repair buffer $name taken out"
     }
