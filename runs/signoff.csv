@@ -2,21 +2,21 @@ name,figure,value
 hapuku_dsp,bench_cycles_per_frame,12
 hapuku_dsp,bench_eq_sections,1
 hapuku_dsp,bench_latency_cycles,22
-hapuku_dsp,cell_area_um2,601588
+hapuku_dsp,cell_area_um2,608118
 hapuku_dsp,core_area_um2,1.58044e+06
 hapuku_dsp,die_area_um2,1.637e+06
 hapuku_dsp,excepted_endpoints,785
 hapuku_dsp,exceptions,18
-hapuku_dsp,hold_slack_ns,0.066045
+hapuku_dsp,hold_slack_ns,0.069393
 hapuku_dsp,latency_over_bound_cycles,-1
 hapuku_dsp,latency_spread_cycles,0
-hapuku_dsp,max_delays_ns,85.3553
+hapuku_dsp,max_delays_ns,85.3755
 hapuku_dsp,period_ns,7.3814
-hapuku_dsp,power_mw,32.0454
-hapuku_dsp,setup_slack_ns,0.502197
-hapuku_dsp,synth_cells,31588
+hapuku_dsp,power_mw,32.9527
+hapuku_dsp,setup_slack_ns,0.454445
+hapuku_dsp,synth_cells,32070
 hapuku_dsp,timed_endpoints,22517
-hapuku_dsp,wire_length_um,1.8559e+06
+hapuku_dsp,wire_length_um,1.89811e+06
 hapuku_dsp_48k,bench_cycles_per_frame,12
 hapuku_dsp_48k,bench_eq_sections,1
 hapuku_dsp_48k,bench_latency_cycles,22

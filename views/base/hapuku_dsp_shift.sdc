@@ -14,166 +14,163 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[230]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][5]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.y_right[14]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][17]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__8749}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__8750}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__8859}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__8751}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__8860}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__8752}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__8754}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__8755}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PP__8756}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP__8867}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP__8869}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__8761}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__8870}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PP__8762}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP__8871}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
@@ -181,20 +178,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__8878}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PP__8774}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP__8883}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP__8886}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PP__8778}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[9]$_DFFE_PP__8889}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP__8890}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
@@ -202,46 +202,43 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][0]$_DFFE_PP__8678}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__8570}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__8679}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__8571}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__8572}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__8681}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__8573}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__8574}]\
+           [get_cells {bridge.entries[0][14]$_DFFE_PP__8683}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__8575}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__8684}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][16]$_DFFE_PP__8685}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][17]$_DFFE_PP__8577}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__8686}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__8578}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__8687}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__8688}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__8580}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][20]$_DFFE_PP__8581}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__8582}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__8583}]\
+           [get_cells {bridge.entries[0][22]$_DFFE_PP__8692}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][25]$_DFFE_PP__8586}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__8587}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][27]$_DFFE_PP__8697}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][29]$_DFFE_PP__8699}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][2]$_DFFE_PP__8591}]\
+           [get_cells {bridge.entries[0][2]$_DFFE_PP__8700}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__8593}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
@@ -249,23 +246,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][38]$_DFFE_PP__8600}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][39]$_DFFE_PP__8601}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__8710}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][43]$_DFFE_PP__8606}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__8607}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][8]$_DFFE_PP__8612}]\
            [get_cells {bridge.entries[0][9]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
@@ -302,7 +295,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][40]$_DFFE_PP__8648}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
@@ -313,11 +305,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][9]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][9]$_DFFE_PP__8767}]\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][0]$_DFFE_PP__8768}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][13]$_DFFE_PP__8772}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
@@ -335,11 +330,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][29]$_DFFE_PP__8680}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][32]$_DFFE_PP__8793}]\
            [get_cells {bridge.entries[2][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
@@ -352,12 +347,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][43]$_DFFE_PP__8805}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][5]$_DFFE_PP__8808}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][7]$_DFFE_PP__8701}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
@@ -366,22 +362,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][14]$_DFFE_PP__8818}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][15]$_DFFE_PP__8819}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][16]$_DFFE_PP__8711}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][1]$_DFFE_PP__8715}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__8718}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__8827}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][24]$_DFFE_PP__8829}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][26]$_DFFE_PP__8831}]\
            [get_cells {bridge.entries[3][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][29]$_DFFE_PP_}]\
@@ -398,10 +396,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][40]$_DFFE_PP__8847}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][41]$_DFFE_PP__8848}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][44]$_DFFE_PP__8851}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
@@ -438,46 +439,43 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][0]$_DFFE_PP__8678}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__8570}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__8679}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__8571}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__8572}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__8681}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__8573}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__8574}]\
+           [get_cells {bridge.entries[0][14]$_DFFE_PP__8683}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__8575}]\
+           [get_cells {bridge.entries[0][15]$_DFFE_PP__8684}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][16]$_DFFE_PP__8685}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][17]$_DFFE_PP__8577}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__8686}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__8578}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__8687}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__8688}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__8580}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][20]$_DFFE_PP__8581}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__8582}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][22]$_DFFE_PP__8583}]\
+           [get_cells {bridge.entries[0][22]$_DFFE_PP__8692}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][25]$_DFFE_PP__8586}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__8587}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][27]$_DFFE_PP__8697}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][29]$_DFFE_PP__8699}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][2]$_DFFE_PP__8591}]\
+           [get_cells {bridge.entries[0][2]$_DFFE_PP__8700}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__8593}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
@@ -485,23 +483,19 @@ set_false_path -hold\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][38]$_DFFE_PP__8600}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][39]$_DFFE_PP__8601}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__8710}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][43]$_DFFE_PP__8606}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][44]$_DFFE_PP__8607}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][8]$_DFFE_PP__8612}]\
            [get_cells {bridge.entries[0][9]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
@@ -538,7 +532,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][40]$_DFFE_PP__8648}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
@@ -549,11 +542,14 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][9]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][9]$_DFFE_PP__8767}]\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][0]$_DFFE_PP__8768}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][13]$_DFFE_PP__8772}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
@@ -571,11 +567,11 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][29]$_DFFE_PP__8680}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][32]$_DFFE_PP__8793}]\
            [get_cells {bridge.entries[2][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
@@ -588,12 +584,13 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][43]$_DFFE_PP__8805}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][5]$_DFFE_PP__8808}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][7]$_DFFE_PP__8701}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
@@ -602,22 +599,24 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][14]$_DFFE_PP__8818}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][15]$_DFFE_PP__8819}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][16]$_DFFE_PP__8711}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][1]$_DFFE_PP__8715}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__8718}]\
+           [get_cells {bridge.entries[3][22]$_DFFE_PP__8827}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][24]$_DFFE_PP__8829}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][26]$_DFFE_PP__8831}]\
            [get_cells {bridge.entries[3][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][29]$_DFFE_PP_}]\
@@ -634,10 +633,13 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][40]$_DFFE_PP__8847}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][41]$_DFFE_PP__8848}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][44]$_DFFE_PP__8851}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
@@ -648,28 +650,25 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
            [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__8749}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__8750}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__8859}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__8751}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__8860}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__8752}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__8754}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__8755}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[16]$_DFFE_PP__8756}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[18]$_DFFE_PP__8867}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[1]$_DFFE_PP__8869}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__8761}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__8870}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[21]$_DFFE_PP__8762}]\
+           [get_cells {bridge.result_data[21]$_DFFE_PP__8871}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
@@ -677,20 +676,23 @@ set_false_path -hold\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__8878}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[3]$_DFFE_PP__8774}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP__8883}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[6]$_DFFE_PP__8886}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[7]$_DFFE_PP__8778}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[9]$_DFFE_PP__8889}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[0]$_DFFE_PP__8890}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
