@@ -43,8 +43,8 @@ $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.md5
 	mkdir -p $(@D)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/droute.log flow/droute.tcl
 
-# ECO_INPUTS names a revision's own ECO settings (the speed grade's); it is
-# empty for the base and the final revision.
+# ECO_INPUTS names a revision's own ECO settings (the final revision's and the
+# speed grade's); it is empty for the base.
 $(BUILD)/eco/inputs.md5: $(BUILD)/droute/$(DESIGN).odb FORCE
 	$(call stamp,flow/eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/rc.tcl scripts/scale_spef.py $(ECO_INPUTS) $(COMMON) $(SDC) $<)
 

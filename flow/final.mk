@@ -20,9 +20,11 @@ FINAL_ENV := BUILD=$(FINAL_BUILD) THREADS=$(FINAL_THREADS) BASE_GRID_DB=$(BASE_G
 # most two on a leaf of the top tree, and the tree's tuning (clock port buffer,
 # delay chains trimmed), in the placement and clock tree scripts (runs 114
 # and 115).
+# The routed ECO's own settings are hashed by the ECO stage alone.
 FINAL_TUNING := PLACE_DENSITY=0.76 CHANNEL_BLOCKAGE=1 TIE_SHARING=1 TREE_MACRO_CLUSTERS=2 TREE_TUNING=1
-FINAL_MAKE := $(FINAL_TUNING) $(MAKE) BUILD=$(FINAL_BUILD) THREADS=$(FINAL_THREADS) ROUTE_THREADS=$(FINAL_THREADS) \
-  -o $(FINAL_BUILD)/pdn/$(DESIGN).odb
+include flow/final_eco.mk
+FINAL_MAKE := $(FINAL_TUNING) $(FINAL_ECO) $(MAKE) BUILD=$(FINAL_BUILD) THREADS=$(FINAL_THREADS) ROUTE_THREADS=$(FINAL_THREADS) \
+  ECO_INPUTS=flow/final_eco.mk -o $(FINAL_BUILD)/pdn/$(DESIGN).odb
 FINAL_STAGES := scan place cts route droute eco markers finish gds
 
 # routed 55% +-1, so 48% to 56% at placement (see checks.mk)
