@@ -525,11 +525,12 @@ foreach flop $flops {
 
 # scan chains
 # Chains are traced from scan_in through the scan data pins as the floorplan
-# check traces them. Each new flop goes in after its nearest flop of a clk
-# chain (0 to 6) that takes no other new flop and is among the shortest of
-# those left, so the chains stay within one flop of each other, and not after
-# a chain's last flop, with a delay cell ahead of the next flop's scan input
-# for shift hold.
+# check traces them. Each new flop goes in between the two neighbours of a clk
+# chain (0 to 6) that add the least wire, on a chain that takes no other new
+# flop and is among the shortest of those left, so the chains stay within one
+# flop of each other, and not after a chain's last flop, with a delay cell
+# ahead of the next flop's scan input for shift hold. The nearest flop alone
+# was tried first, and in run 146 its next flop lay 900 um away.
 proc chain_flops {number} {
   set block [ord::get_db_block]
   set chain {}
@@ -573,9 +574,10 @@ foreach flop $flops {
     if {$number in $taken || [llength $chain] > $shortest} {
       continue
     }
-    foreach member [lrange $chain 0 end-1] {
+    foreach member [lrange $chain 0 end-1] following [lrange $chain 1 end] {
       lassign [$member getLocation] mx my
-      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      lassign [$following getLocation] fx fy
+      set distance [expr {abs($mx - $x) + abs($my - $y) + abs($fx - $x) + abs($fy - $y) - abs($fx - $mx) - abs($fy - $my)}]
       if {$distance < $best_distance} {
         set best [list $number $member]
         set best_distance $distance
@@ -601,8 +603,8 @@ foreach flop $flops {
   $delay setPlacementStatus PLACED
   lappend new_insts $delay
   incr scan_delays
-  lappend chain_report [format "chain %d: %s after %s (%.1f um), before %s" $number [$flop getName] \
-    [$member getName] [expr {double($best_distance) / $dbu}] [$next_flop getName]]
+  lappend chain_report [format "chain %d: %s after %s, before %s (%.1f um more wire)" $number [$flop getName] \
+    [$member getName] [$next_flop getName] [expr {double($best_distance) / $dbu}]]
   dict set chains $number [linsert $chain [expr {$position + 1}] $flop]
 }
 set channel [open $out/chains.rpt w]
@@ -629,8 +631,10 @@ foreach name $hold_pins {
 puts "hold delay cells: $hold_cells"
 
 # free sites
-# Each new cell goes to the nearest place, within five rows of its own, where
-# its sites hold only fill. Those fill cells are taken out and the gaps that
+# Each new cell goes to the nearest place, within twenty rows of its own, where
+# its sites hold only fill. Within five rows the final revision's new flop
+# found room only 360 um from its gates in run 146, and its output, clock,
+# reset and scan enable nets went over the transition limit. Those fill cells are taken out and the gaps that
 # they leave are filled again, so that no other cell moves.
 set rows {}
 foreach row [$block getRows] {
@@ -664,7 +668,7 @@ proc free_place {inst target_x target_y} {
   set best {}
   set best_distance 1e18
   dict for {row_y row} $rows {
-    if {abs($row_y - $target_y) > 5 * $height + $height / 2} {
+    if {abs($row_y - $target_y) > 20 * $height + $height / 2} {
       continue
     }
     lassign $row row_x site count orient
