@@ -58,22 +58,22 @@ hapuku_dsp_48k_r2,wire_length_um,2.13585e+06
 hapuku_dsp_final,bench_cycles_per_frame,12
 hapuku_dsp_final,bench_eq_sections,1
 hapuku_dsp_final,bench_latency_cycles,22
-hapuku_dsp_final,cell_area_um2,648915
+hapuku_dsp_final,cell_area_um2,649938
 hapuku_dsp_final,core_area_um2,1.58044e+06
 hapuku_dsp_final,die_area_um2,1.637e+06
 hapuku_dsp_final,excepted_endpoints,785
 hapuku_dsp_final,exceptions,18
-hapuku_dsp_final,free_core_utilization_pct,54.7822
-hapuku_dsp_final,hold_slack_ns,0.01613
+hapuku_dsp_final,free_core_utilization_pct,54.8686
+hapuku_dsp_final,hold_slack_ns,0.071441
 hapuku_dsp_final,latency_over_bound_cycles,-1
 hapuku_dsp_final,latency_spread_cycles,0
-hapuku_dsp_final,max_delays_ns,85.4125
+hapuku_dsp_final,max_delays_ns,85.6017
 hapuku_dsp_final,period_ns,7.3814
-hapuku_dsp_final,power_mw,34.6516
-hapuku_dsp_final,setup_slack_ns,0.19538
-hapuku_dsp_final,synth_cells,33201
+hapuku_dsp_final,power_mw,33.713
+hapuku_dsp_final,setup_slack_ns,0.281548
+hapuku_dsp_final,synth_cells,33067
 hapuku_dsp_final,timed_endpoints,25587
-hapuku_dsp_final,wire_length_um,2.04526e+06
+hapuku_dsp_final,wire_length_um,2.01625e+06
 hapuku_dsp_final_r2,bench_cycles_per_frame,12
 hapuku_dsp_final_r2,bench_eq_sections,1
 hapuku_dsp_final_r2,bench_latency_cycles,22
