@@ -7,5 +7,8 @@
 #                     estimate that the repair works on (run 126)
 #   ECO_GATE_BUFFERS  an 8x buffer beside each clock gate whose output the
 #                     router took the long way (over 0.3 ns of slew)
+#   ECO_SRAM_CLOCK_TAP  an SRAM whose read paths have less than 0.1 ns of
+#                     setup slack on the extracted routes takes its clock
+#                     earlier up the tree (run 146)
 
-GRADE_ECO := ECO_HOLD_MARGIN=0.1 ECO_GATE_BUFFERS=1
+GRADE_ECO := ECO_HOLD_MARGIN=0.1 ECO_GATE_BUFFERS=1 ECO_SRAM_CLOCK_TAP=0.1

@@ -88,6 +88,99 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+# SRAM clock taps (speed grade, ECO_SRAM_CLOCK_TAP)
+# On the extracted routes of run 146 the grade's SRAMs 5 and 6 were clocked
+# 0.6 ns after the registers that take their data, at the end of a chain of
+# the tree's delay buffers whose long wires the global route had read 0.5 ns
+# faster, and their read paths missed setup by 0.19 ns. An SRAM whose read
+# paths have less setup slack than ECO_SRAM_CLOCK_TAP takes its clock from the
+# earliest buffer output up that path that still arrives no sooner than
+# 0.2 ns before the mean clock of its read registers. Its input paths lose
+# that time, and they had 1.8 ns or more to spare there. The taps are picked
+# here, on the extracted routes, and made after the repair, as the leaf
+# buffers are.
+set sram_taps {}
+if {[info exists ::env(ECO_SRAM_CLOCK_TAP)]} {
+  set tap_margin $::env(ECO_SRAM_CLOCK_TAP)
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set read_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "name=~A_DOUT*"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set read_slack [expr {min($read_slack, $slack)}]
+      }
+    }
+    if {$read_slack >= $tap_margin} {
+      continue
+    }
+
+    # mean clock arrival of the read registers
+    set registers {}
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set nets [list [$iterm getNet]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          if {[$load_inst findITerm SCD] ne "NULL"} {
+            dict set registers [$load_inst getName] 1
+          } elseif {[regexp {^sg13g2_(buf|dly)} [[$load_inst getMaster] getName]]} {
+            lappend nets [[$load_inst findITerm X] getNet]
+          }
+        }
+      }
+    }
+    set sum 0.0
+    foreach name [dict keys $registers] {
+      set sum [expr {$sum + [get_property [get_pins -of_objects [get_cells $name] -filter "name==CLK"] arrival_max_rise]}]
+    }
+    set target [expr {$sum / max(1, [dict size $registers]) - 0.2}]
+
+    # earliest buffer output up the clock path that arrives no sooner than the target
+    set clock_iterm [$inst findITerm A_CLK]
+    set net [$clock_iterm getNet]
+    set tap ""
+    set tap_arrival 0.0
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+        break
+      }
+      set arrival [get_property [get_pins -of_objects [get_cells [$driver_inst getName]] -filter "name==X"] arrival_max_rise]
+      if {$arrival < $target} {
+        break
+      }
+      if {$net ne [$clock_iterm getNet] && [sink_count_of $net] < 8} {
+        set tap $net
+        set tap_arrival $arrival
+      }
+      set net [[$driver_inst findITerm A] getNet]
+    }
+    set clock_arrival [get_property [get_pins -of_objects $cell -filter "name==A_CLK"] arrival_max_rise]
+    if {$tap eq ""} {
+      puts [format "SRAM clock tap: %s, read slack %.3f ns, clock at %.3f ns, no earlier buffer output above %.3f ns" [$inst getName] $read_slack $clock_arrival $target]
+      continue
+    }
+    puts [format "SRAM clock tap: %s, read slack %.3f ns, clock at %.3f ns, moves to %s at %.3f ns (read registers' mean less 0.2 ns: %.3f)" \
+      [$inst getName] $read_slack $clock_arrival [$tap getName] $tap_arrival $target]
+    lappend sram_taps [$inst getName] [$tap getName]
+  }
+}
+
 # drivers of slow nets
 # On the extracted routes the drivers of nets over the transition limit are
 # sized up in place, since a new size leaves the net and its parasitics as
@@ -431,6 +524,18 @@ foreach net [$block getNets] {
   }
 }
 puts "clock buffers given a twin: $twins"
+
+foreach {name tap_name} $sram_taps {
+  set tap [$block findNet $tap_name]
+  if {$tap eq "NULL" || [sink_count_of $tap] >= 8} {
+    lappend failures "SRAM clock tap $tap_name of $name is gone or full"
+    continue
+  }
+  set clock_iterm [[$block findInst $name] findITerm A_CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $tap
+  puts "SRAM clock of $name taken from $tap_name"
+}
 
 
 # new and resized drivers, on placement estimates
