@@ -156,30 +156,39 @@ proc tree_root {net} {
   return $net
 }
 
-# the nearest net of a list with fewer than eight sinks, by the mean place of
-# its sinks
+# the net of a list with fewer than eight sinks and transition to spare that
+# has a pin nearest the place
+# In run 146 a reset net of the final revision, driven by a 1x buffer at
+# 0.4 ns, was nearest by the mean place of its sinks and took a new flop
+# 258 um from its driver, which brought it to 0.84 ns against the limit of
+# 0.75 ns. A net over 0.6 ns on the released routes takes no new flop.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name==[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF"} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 proc nearest_net {nets x y} {
   set best "NULL"
   set best_distance 1e18
   foreach net $nets {
-    if {[sink_count $net] >= 8} {
+    if {[sink_count $net] >= 8 || [net_slew $net] > 0.6} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set distance 1e18
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [location $iterm] px py
-        incr sum_x $px
-        incr sum_y $py
-        incr count
-      }
+      lassign [location $iterm] px py
+      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
     }
-    if {$count == 0} {
-      continue
-    }
-    set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -471,165 +480,6 @@ foreach round {1 2} {
   }
 }
 
-# clock, reset and scan enable of the new flops
-# Each takes the nearest net with fewer than eight sinks, so that no buffer
-# is added: a leaf of the register tree whose clock passes no clock gate, a
-# net of the core reset's tree (that of ramp_write[7]) and a net of scan_en's.
-proc gated_leaf {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return 1
-    }
-    set net [$input getNet]
-  }
-  return 1
-}
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set flop_sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-      incr flop_sinks
-    }
-  }
-  if {$flop_sinks > 0 && [[tree_root $net] getName] ne "" && ![gated_leaf $net]} {
-    lappend leaves $net
-  }
-}
-set reference_flop [find_inst {registers.ramp_write[7]$_DFF_PN0_}]
-set reset_nets [tree_nets [tree_root [[$reference_flop findITerm RESET_B] getNet]]]
-set enable_nets [tree_nets [tree_root [[$reference_flop findITerm SCE] getNet]]]
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  foreach {pin nets what} [list CLK $leaves "clock leaf" RESET_B $reset_nets "reset net" SCE $enable_nets "scan enable net"] {
-    set net [nearest_net $nets $x $y]
-    if {$net eq "NULL"} {
-      utl::error FLW 63 "no $what with room for [$flop getName]"
-    }
-    [$flop findITerm $pin] connect $net
-    puts "[$flop getName]/$pin on [$net getName] ([sink_count $net] sinks now)"
-  }
-}
-
-# scan chains
-# Chains are traced from scan_in through the scan data pins as the floorplan
-# check traces them. Each new flop goes in between the two neighbours of a clk
-# chain (0 to 6) that add the least wire, on a chain that takes no other new
-# flop and is among the shortest of those left, so the chains stay within one
-# flop of each other, and not after a chain's last flop, with a delay cell
-# ahead of the next flop's scan input for shift hold. The nearest flop alone
-# was tried first, and in run 146 its next flop lay 900 um away.
-proc chain_flops {number} {
-  set block [ord::get_db_block]
-  set chain {}
-  set net [[$block findBTerm "scan_in\[$number\]"] getNet]
-  for {set count 0} {$count < 10000} {incr count} {
-    set next {}
-    foreach tree_net [tree_nets $net] {
-      foreach iterm [$tree_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
-          lappend next $iterm
-        }
-      }
-    }
-    if {[llength $next] != 1} {
-      break
-    }
-    set flop [[lindex $next 0] getInst]
-    lappend chain $flop
-    set net [[$flop findITerm Q] getNet]
-  }
-  return $chain
-}
-set chains {}
-for {set number 0} {$number < 7} {incr number} {
-  dict set chains $number [chain_flops $number]
-}
-set taken {}
-set chain_report {}
-set scan_delays 0
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  set best ""
-  set best_distance 1e18
-  set shortest 1e9
-  dict for {number chain} $chains {
-    if {$number ni $taken} {
-      set shortest [expr {min($shortest, [llength $chain])}]
-    }
-  }
-  dict for {number chain} $chains {
-    if {$number in $taken || [llength $chain] > $shortest} {
-      continue
-    }
-    foreach member [lrange $chain 0 end-1] following [lrange $chain 1 end] {
-      lassign [$member getLocation] mx my
-      lassign [$following getLocation] fx fy
-      set distance [expr {abs($mx - $x) + abs($my - $y) + abs($fx - $x) + abs($fy - $y) - abs($fx - $mx) - abs($fy - $my)}]
-      if {$distance < $best_distance} {
-        set best [list $number $member]
-        set best_distance $distance
-      }
-    }
-  }
-  lassign $best number member
-  lappend taken $number
-  set chain [dict get $chains $number]
-  set position [lsearch $chain $member]
-  set next_flop [lindex $chain [expr {$position + 1}]]
-  set next_input [$next_flop findITerm SCD]
-  set feed [$next_input getNet]
-  $next_input disconnect
-  [$flop findITerm SCD] connect $feed
-  set delay_net [odb::dbNet_create $block "ramp_eco_scan_net_$scan_delays"]
-  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] "ramp_eco_scan_delay_$scan_delays"]
-  [$delay findITerm A] connect [[$flop findITerm Q] getNet]
-  [$delay findITerm X] connect $delay_net
-  $next_input connect $delay_net
-  lassign [location $next_input] nx ny
-  $delay setLocation $nx $ny
-  $delay setPlacementStatus PLACED
-  lappend new_insts $delay
-  incr scan_delays
-  lappend chain_report [format "chain %d: %s after %s, before %s (%.1f um more wire)" $number [$flop getName] \
-    [$member getName] [$next_flop getName] [expr {double($best_distance) / $dbu}]]
-  dict set chains $number [linsert $chain [expr {$position + 1}] $flop]
-}
-set channel [open $out/chains.rpt w]
-puts $channel [join $chain_report "\n"]
-dict for {number chain} $chains {
-  puts $channel "chain $number: [llength $chain] flops"
-}
-close $channel
-puts [exec cat $out/chains.rpt]
-
-# delay cells at the hold pins
-set hold_cells 0
-foreach name $hold_pins {
-  set pin [get_pins $name]
-  lassign [location [sta::sta_to_db_pin $pin]] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ramp_eco_hold_$hold_cells -net_name ramp_eco_hold_net_$hold_cells
-  set hold_cell [[driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst]
-  puts "hold delay cell [$hold_cell getName] at $name"
-  lappend new_insts $hold_cell
-  incr hold_cells
-}
-puts "hold delay cells: $hold_cells"
-
 # free sites
 # Each new cell goes to the nearest place, within twenty rows of its own, where
 # its sites hold only fill. Within five rows the final revision's new flop
@@ -726,8 +576,178 @@ proc take_place {inst target_x target_y} {
   $inst setPlacementStatus PLACED
 }
 
+# The new flops take their places first, so that their clock, reset and
+# scan enable nets are chosen where they stand.
 set removed_fill {}
+foreach flop $flops {
+  lassign [$flop getLocation] target_x target_y
+  take_place $flop $target_x $target_y
+}
+
+# clock, reset and scan enable of the new flops
+# Each takes the nearest net with fewer than eight sinks, so that no buffer
+# is added: a leaf of the register tree whose clock passes no clock gate, a
+# net of the core reset's tree (that of ramp_write[7]) and a net of scan_en's.
+proc gated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set flop_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      incr flop_sinks
+    }
+  }
+  if {$flop_sinks > 0 && [[tree_root $net] getName] ne "" && ![gated_leaf $net]} {
+    lappend leaves $net
+  }
+}
+set reference_flop [find_inst {registers.ramp_write[7]$_DFF_PN0_}]
+set reset_nets [tree_nets [tree_root [[$reference_flop findITerm RESET_B] getNet]]]
+set enable_nets [tree_nets [tree_root [[$reference_flop findITerm SCE] getNet]]]
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  foreach {pin nets what} [list CLK $leaves "clock leaf" RESET_B $reset_nets "reset net" SCE $enable_nets "scan enable net"] {
+    set net [nearest_net $nets $x $y]
+    if {$net eq "NULL"} {
+      utl::error FLW 63 "no $what with room for [$flop getName]"
+    }
+    [$flop findITerm $pin] connect $net
+    puts "[$flop getName]/$pin on [$net getName] ([sink_count $net] sinks now)"
+  }
+}
+
+# scan chains
+# Chains are traced from scan_in through the scan data pins as the floorplan
+# check traces them. Each new flop goes in between the two neighbours of a clk
+# chain (0 to 6) that lie nearest it together, on a chain that takes no other
+# new flop and is among the shortest of those left, so the chains stay within
+# one flop of each other, and not after a chain's last flop, with a delay cell
+# ahead of the next flop's scan input for shift hold. In run 146 the nearest
+# flop alone had its next flop 900 um away, and the least added wire took a
+# place inside a long hop, so that the new flop drove all of it.
+proc chain_flops {number} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+  for {set count 0} {$count < 10000} {incr count} {
+    set next {}
+    foreach tree_net [tree_nets $net] {
+      foreach iterm [$tree_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+          lappend next $iterm
+        }
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    set flop [[lindex $next 0] getInst]
+    lappend chain $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  return $chain
+}
+set chains {}
+for {set number 0} {$number < 7} {incr number} {
+  dict set chains $number [chain_flops $number]
+}
+set taken {}
+set chain_report {}
+set scan_delays 0
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance 1e18
+  set shortest 1e9
+  dict for {number chain} $chains {
+    if {$number ni $taken} {
+      set shortest [expr {min($shortest, [llength $chain])}]
+    }
+  }
+  dict for {number chain} $chains {
+    if {$number in $taken || [llength $chain] > $shortest} {
+      continue
+    }
+    foreach member [lrange $chain 0 end-1] following [lrange $chain 1 end] {
+      lassign [$member getLocation] mx my
+      lassign [$following getLocation] fx fy
+      set distance [expr {abs($mx - $x) + abs($my - $y) + abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $number $member]
+        set best_distance $distance
+      }
+    }
+  }
+  lassign $best number member
+  lappend taken $number
+  set chain [dict get $chains $number]
+  set position [lsearch $chain $member]
+  set next_flop [lindex $chain [expr {$position + 1}]]
+  set next_input [$next_flop findITerm SCD]
+  set feed [$next_input getNet]
+  $next_input disconnect
+  [$flop findITerm SCD] connect $feed
+  set delay_net [odb::dbNet_create $block "ramp_eco_scan_net_$scan_delays"]
+  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] "ramp_eco_scan_delay_$scan_delays"]
+  [$delay findITerm A] connect [[$flop findITerm Q] getNet]
+  [$delay findITerm X] connect $delay_net
+  $next_input connect $delay_net
+  lassign [location $next_input] nx ny
+  $delay setLocation $nx $ny
+  $delay setPlacementStatus PLACED
+  lappend new_insts $delay
+  incr scan_delays
+  lappend chain_report [format "chain %d: %s after %s, before %s (%.1f um to both)" $number [$flop getName] \
+    [$member getName] [$next_flop getName] [expr {double($best_distance) / $dbu}]]
+  dict set chains $number [linsert $chain [expr {$position + 1}] $flop]
+}
+set channel [open $out/chains.rpt w]
+puts $channel [join $chain_report "\n"]
+dict for {number chain} $chains {
+  puts $channel "chain $number: [llength $chain] flops"
+}
+close $channel
+puts [exec cat $out/chains.rpt]
+
+# delay cells at the hold pins
+set hold_cells 0
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  lassign [location [sta::sta_to_db_pin $pin]] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ramp_eco_hold_$hold_cells -net_name ramp_eco_hold_net_$hold_cells
+  set hold_cell [[driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  puts "hold delay cell [$hold_cell getName] at $name"
+  lappend new_insts $hold_cell
+  incr hold_cells
+}
+puts "hold delay cells: $hold_cells"
+
 foreach inst $new_insts {
+  if {$inst in $flops} {
+    continue
+  }
   lassign [$inst getLocation] target_x target_y
   take_place $inst $target_x $target_y
 }
