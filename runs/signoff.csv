@@ -77,19 +77,19 @@ hapuku_dsp_final,wire_length_um,2.01625e+06
 hapuku_dsp_final_r2,bench_cycles_per_frame,12
 hapuku_dsp_final_r2,bench_eq_sections,1
 hapuku_dsp_final_r2,bench_latency_cycles,22
-hapuku_dsp_final_r2,cell_area_um2,649196
+hapuku_dsp_final_r2,cell_area_um2,650205
 hapuku_dsp_final_r2,core_area_um2,1.58044e+06
 hapuku_dsp_final_r2,die_area_um2,1.637e+06
 hapuku_dsp_final_r2,excepted_endpoints,785
 hapuku_dsp_final_r2,exceptions,18
-hapuku_dsp_final_r2,free_core_utilization_pct,54.8059
-hapuku_dsp_final_r2,hold_slack_ns,0.054271
+hapuku_dsp_final_r2,free_core_utilization_pct,54.8911
+hapuku_dsp_final_r2,hold_slack_ns,0.071439
 hapuku_dsp_final_r2,latency_over_bound_cycles,-1
 hapuku_dsp_final_r2,latency_spread_cycles,0
-hapuku_dsp_final_r2,max_delays_ns,85.4127
+hapuku_dsp_final_r2,max_delays_ns,85.6022
 hapuku_dsp_final_r2,period_ns,7.3814
-hapuku_dsp_final_r2,power_mw,34.6821
-hapuku_dsp_final_r2,setup_slack_ns,0.197312
-hapuku_dsp_final_r2,synth_cells,33158
+hapuku_dsp_final_r2,power_mw,33.7354
+hapuku_dsp_final_r2,setup_slack_ns,0.276686
+hapuku_dsp_final_r2,synth_cells,33194
 hapuku_dsp_final_r2,timed_endpoints,25599
-hapuku_dsp_final_r2,wire_length_um,2.04915e+06
+hapuku_dsp_final_r2,wire_length_um,2.01925e+06

@@ -14,253 +14,249 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[226]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][9]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {gain[59]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[3][15]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__14942}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14305}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__14943}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__14307}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__14308}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PP__14946}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP__14309}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__14948}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP__14312}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PP__14950}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP__14315}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PP__14953}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__14954}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14317}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PP__14956}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PP__14957}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PP__14959}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__14325}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__14963}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP__14327}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP__14330}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PP__14969}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PP__14974}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[2]$_DFFE_PP__14339}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[0]$_DFFE_PP__14340}]\
            [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14763}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14126}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__14764}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14765}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14128}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__14766}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__14768}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][16]$_DFFE_PP__14132}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__14133}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__14771}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__14134}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][19]$_DFFE_PP__14772}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14773}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][25]$_DFFE_PP__14779}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14780}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14143}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][29]$_DFFE_PP__14783}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][30]$_DFFE_PP__14148}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][31]$_DFFE_PP__14149}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][33]$_DFFE_PP__14151}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][37]$_DFFE_PP__14792}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][39]$_DFFE_PP__14794}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__14157}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][3]$_DFFE_PP__14795}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][42]$_DFFE_PP__14798}]\
+           [get_cells {bridge.entries[0][42]$_DFFE_PP__14161}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][43]$_DFFE_PP__14162}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][44]$_DFFE_PP__14163}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][4]$_DFFE_PP__14801}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][5]$_DFFE_PP__14165}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
@@ -275,7 +271,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][18]$_DFFE_PP__14816}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
@@ -291,21 +286,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][31]$_DFFE_PP__14831}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][36]$_DFFE_PP__14199}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][38]$_DFFE_PP__14838}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__14839}]\
+           [get_cells {bridge.entries[1][39]$_DFFE_PP__14202}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][40]$_DFFE_PP__14204}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][42]$_DFFE_PP__14206}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
@@ -317,7 +313,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][11]$_DFFE_PP__14854}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
@@ -333,6 +328,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][25]$_DFFE_PP__14232}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
@@ -347,43 +343,44 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][38]$_DFFE_PP__14883}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][39]$_DFFE_PP__14247}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][3]$_DFFE_PP__14885}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][41]$_DFFE_PP__14887}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][43]$_DFFE_PP__14252}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][4]$_DFFE_PP__14254}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][5]$_DFFE_PP__14892}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][8]$_DFFE_PP__14258}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][9]$_DFFE_PP__14259}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][10]$_DFFE_PP__14261}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][13]$_DFFE_PP__14264}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__14903}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][16]$_DFFE_PP__14267}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][19]$_DFFE_PP__14907}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][1]$_DFFE_PP__14908}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__14911}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][23]$_DFFE_PP__14275}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
@@ -403,6 +400,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][40]$_DFFE_PP__14294}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
@@ -410,8 +408,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][6]$_DFFE_PP__14301}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][7]$_DFFE_PP__14939}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}] 6.0000
@@ -430,7 +428,7 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {clk}] 21.0000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}]\
-    -to [get_clocks {ring_clk}] 7.8122
+    -to [get_clocks {ring_clk}] 8.0019
 set_false_path -hold\
     -from [get_clocks {clk}]\
     -to [list [get_cells {bridge.read_pointer_sync.meta[0]$_DFF_PN0_}]\
@@ -445,62 +443,59 @@ set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__14763}]\
+           [get_cells {bridge.entries[0][10]$_DFFE_PP__14126}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][11]$_DFFE_PP__14764}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][12]$_DFFE_PP__14765}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__14128}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__14766}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__14768}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][16]$_DFFE_PP__14132}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][17]$_DFFE_PP__14133}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__14771}]\
+           [get_cells {bridge.entries[0][18]$_DFFE_PP__14134}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][19]$_DFFE_PP__14772}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__14773}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__14775}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][25]$_DFFE_PP__14779}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][26]$_DFFE_PP__14780}]\
+           [get_cells {bridge.entries[0][26]$_DFFE_PP__14143}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][29]$_DFFE_PP__14783}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][30]$_DFFE_PP__14148}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][31]$_DFFE_PP__14149}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][33]$_DFFE_PP__14151}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][37]$_DFFE_PP__14792}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][39]$_DFFE_PP__14794}]\
+           [get_cells {bridge.entries[0][39]$_DFFE_PP__14157}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][3]$_DFFE_PP__14795}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][42]$_DFFE_PP__14798}]\
+           [get_cells {bridge.entries[0][42]$_DFFE_PP__14161}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][43]$_DFFE_PP__14162}]\
            [get_cells {bridge.entries[0][44]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][44]$_DFFE_PP__14163}]\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][4]$_DFFE_PP__14801}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][5]$_DFFE_PP__14165}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
@@ -515,7 +510,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][18]$_DFFE_PP__14816}]\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
@@ -531,21 +525,22 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][31]$_DFFE_PP__14831}]\
            [get_cells {bridge.entries[1][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][36]$_DFFE_PP__14199}]\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][38]$_DFFE_PP__14838}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__14839}]\
+           [get_cells {bridge.entries[1][39]$_DFFE_PP__14202}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][40]$_DFFE_PP__14204}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][42]$_DFFE_PP__14206}]\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
@@ -557,7 +552,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][11]$_DFFE_PP__14854}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
@@ -573,6 +567,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][25]$_DFFE_PP__14232}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
@@ -587,43 +582,44 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][36]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][38]$_DFFE_PP__14883}]\
            [get_cells {bridge.entries[2][39]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][39]$_DFFE_PP__14247}]\
            [get_cells {bridge.entries[2][3]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][3]$_DFFE_PP__14885}]\
            [get_cells {bridge.entries[2][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][41]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][41]$_DFFE_PP__14887}]\
            [get_cells {bridge.entries[2][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][43]$_DFFE_PP__14252}]\
            [get_cells {bridge.entries[2][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][4]$_DFFE_PP__14254}]\
            [get_cells {bridge.entries[2][5]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][5]$_DFFE_PP__14892}]\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][8]$_DFFE_PP__14258}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][9]$_DFFE_PP__14259}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][10]$_DFFE_PP__14261}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][13]$_DFFE_PP__14264}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][15]$_DFFE_PP__14903}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][16]$_DFFE_PP__14267}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][19]$_DFFE_PP__14907}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][1]$_DFFE_PP__14908}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__14911}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][23]$_DFFE_PP__14275}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
@@ -643,6 +639,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][40]$_DFFE_PP__14294}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
@@ -650,62 +647,61 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][6]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][6]$_DFFE_PP__14301}]\
            [get_cells {bridge.entries[3][7]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][7]$_DFFE_PP__14939}]\
            [get_cells {bridge.entries[3][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][9]$_DFFE_PP_}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
            [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__14942}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__14305}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__14943}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__14307}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__14308}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PP__14946}]\
+           [get_cells {bridge.result_data[13]$_DFFE_PP__14309}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__14948}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[16]$_DFFE_PP__14312}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PP__14950}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP__14315}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[1]$_DFFE_PP__14953}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[20]$_DFFE_PP__14954}]\
+           [get_cells {bridge.result_data[20]$_DFFE_PP__14317}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[22]$_DFFE_PP__14956}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PP__14957}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[25]$_DFFE_PP__14959}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__14325}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[29]$_SDFFCE_PN0P__14963}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP__14327}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[3]$_DFFE_PP__14330}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[5]$_DFFE_PP__14969}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_reason[0]$_DFFE_PP__14974}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_reason[2]$_DFFE_PP__14339}]\
            [get_cells {bridge.result_status[0]$_DFFE_PP_}]\
+           [get_cells {bridge.result_status[0]$_DFFE_PP__14340}]\
            [get_cells {bridge.result_status[1]$_DFFE_PP_}]]\
     -to [get_clocks {ring_clk}]
 set_false_path -setup\
