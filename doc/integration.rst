@@ -7,10 +7,10 @@ in from the south and north edges. It uses Metal1 to Metal5 for signals and TopM
 for its supply straps, and leaves TopMetal2 to the chip. Unless a row says otherwise, the
 figures come from the base revision's run 112 and its whole sign-off run (commit
 a229157), which ends SIGNOFF PASS. Figures marked *estimate* come from the typical
-corner alone or from an abstract model. The views under ``views/`` are of run 145,
-the layouts of the RTL that mends DR28 and DR29; the figures of run 112 in this
+corner alone or from an abstract model. The views under ``views/`` are of run 146,
+the layouts of the RTL that mends DR28 to DR30; the figures of run 112 in this
 document have not been measured again on them (their sign-off figures are in the
-README and the record of run 145).
+README and the record of run 146).
 
 What the chip gets
 ------------------
@@ -250,14 +250,14 @@ function                             as in the interface document adds ``XFADE_T
 latency                              22 cycles                    22 cycles
 outline, pins, SRAMs, supply straps  as above                     taken from the base's grid database, and
                                                                   the frozen check passes on the routed
-                                                                  databases (run 145)
-utilization                          50.79% (run 145)             54.78% (run 145)
+                                                                  databases (run 146)
+utilization                          51.34% (run 146)             54.87% (run 146)
 reset crossing bound                 2.6 + 3 ns from the port's   the same
                                      arrival plus the mean clk
                                      arrival, so 3 ns on chip
                                      (``constraints/final``)
-sign-off                             run 145, SIGNOFF PASS        run 145, SIGNOFF PASS (flow of commit c252f4a)
-                                     (flow of commit c252f4a)
+sign-off                             run 146, SIGNOFF PASS        run 146, SIGNOFF PASS (flow of commit ac5cde1)
+                                     (flow of commit ac5cde1)
 views                                ``views/base``               ``views/final``
 ==================================== ============================ ==============================================
 
@@ -280,10 +280,10 @@ whose clock has the grade's period. Sign-off of run 127 (commit 34fd6cb) passed 
 SRAM 4 at the fast corner), at 55.66% of the free core.
 It is part of Release 1.1 (commit ad300e8), in which ``make -j2 signoff`` rebuilt it
 from a clean checkout to the same layout and signed it off again with the base and
-the final revision (run 131). Its layout of the mended RTL (run 145) is not signed
-off: setup misses by 0.074 ns on SRAM 5's and 6's read paths, and its routed ECO left
-one repair buffer unconnected (SIGNOFF FAIL on slack and structure). The views under
-``views/48k`` and ``views/48k_r2`` are of that layout.
+the final revision (run 131). Its layout of the mended RTL (run 146) is not signed
+off: one net breaks the antenna rule (ratio 262 against 200) and the routed
+utilization is 56.26% against 56% (SIGNOFF FAIL on antenna). Its timing passes. The
+views under ``views/48k`` and ``views/48k_r2`` are of that layout.
 
 Revision 2
 ----------

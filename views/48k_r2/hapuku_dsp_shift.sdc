@@ -14,188 +14,190 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.0000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_first}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_first}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {history[276]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {slave.refusal_reason[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_first}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_bit[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_input_delay 2.6000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {stem_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {master_bit[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {master_bit[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {master_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_first}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 18.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {eq[0].biquad.w1_left[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 18.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {bridge.entries[2][29]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__13794}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__13689}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__13795}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__13690}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__13796}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__13691}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__13797}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__13692}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PP__13798}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__13799}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP__13694}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__13800}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__13695}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PP__13802}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP__13699}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP__13703}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PP__13809}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP__13704}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PP__13810}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__13706}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PP__13812}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__13709}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP__13711}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P__13818}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[4]$_DFFE_PP__13715}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__13716}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP__13718}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PP__13825}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\
@@ -204,56 +206,56 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {ring_clk}] 6.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__13614}]\
+           [get_cells {bridge.entries[0][0]$_DFFE_PP__13509}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__13615}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__13512}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__13618}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__13619}]\
+           [get_cells {bridge.entries[0][14]$_DFFE_PP__13514}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__13620}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][16]$_DFFE_PP__13621}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__13623}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][19]$_DFFE_PP__13624}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__13519}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__13625}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__13520}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][20]$_DFFE_PP__13626}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__13627}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__13522}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][22]$_DFFE_PP__13523}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][23]$_DFFE_PP__13524}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][24]$_DFFE_PP__13525}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__13526}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][28]$_DFFE_PP__13529}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][29]$_DFFE_PP__13635}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][30]$_DFFE_PP__13637}]\
+           [get_cells {bridge.entries[0][30]$_DFFE_PP__13532}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__13638}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][35]$_DFFE_PP__13537}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][36]$_DFFE_PP__13538}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][38]$_DFFE_PP__13645}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][3]$_DFFE_PP__13542}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__13648}]\
+           [get_cells {bridge.entries[0][40]$_DFFE_PP__13543}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
@@ -261,10 +263,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][6]$_DFFE_PP__13550}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][9]$_DFFE_PP__13658}]\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
@@ -278,7 +280,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][20]$_DFFE_PP__13671}]\
            [get_cells {bridge.entries[1][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][23]$_DFFE_PP_}]\
@@ -286,7 +287,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][27]$_DFFE_PP__13678}]\
            [get_cells {bridge.entries[1][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
@@ -300,7 +300,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__13691}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
@@ -308,6 +307,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][4]$_DFFE_PP__13593}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
@@ -316,33 +316,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][11]$_DFFE_PP__13706}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][14]$_DFFE_PP__13709}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][1]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][1]$_DFFE_PP__13610}]\
            [get_cells {bridge.entries[2][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][23]$_DFFE_PP__13614}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][28]$_DFFE_PP__13619}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][31]$_DFFE_PP__13728}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][32]$_DFFE_PP__13729}]\
            [get_cells {bridge.entries[2][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
@@ -361,16 +360,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][8]$_DFFE_PP__13642}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][0]$_DFFE_PP__13749}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][10]$_DFFE_PP__13750}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][14]$_DFFE_PP__13754}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
@@ -378,17 +375,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][20]$_DFFE_PP__13656}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__13763}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][24]$_DFFE_PP__13765}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][26]$_DFFE_PP__13662}]\
            [get_cells {bridge.entries[3][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][29]$_DFFE_PP__13665}]\
            [get_cells {bridge.entries[3][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][31]$_DFFE_PP_}]\
@@ -397,15 +395,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][36]$_DFFE_PP__13673}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][37]$_DFFE_PP__13779}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][41]$_DFFE_PP__13679}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][42]$_DFFE_PP__13680}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][43]$_DFFE_PP__13681}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
@@ -443,56 +444,56 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {ring_rst_n}]\
            [get_cells {bridge.entries[0][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][0]$_DFFE_PP__13614}]\
+           [get_cells {bridge.entries[0][0]$_DFFE_PP__13509}]\
            [get_cells {bridge.entries[0][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][10]$_DFFE_PP__13615}]\
            [get_cells {bridge.entries[0][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][12]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][12]$_DFFE_PP__13512}]\
            [get_cells {bridge.entries[0][13]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][13]$_DFFE_PP__13618}]\
            [get_cells {bridge.entries[0][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][14]$_DFFE_PP__13619}]\
+           [get_cells {bridge.entries[0][14]$_DFFE_PP__13514}]\
            [get_cells {bridge.entries[0][15]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][15]$_DFFE_PP__13620}]\
            [get_cells {bridge.entries[0][16]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][16]$_DFFE_PP__13621}]\
            [get_cells {bridge.entries[0][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][18]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][18]$_DFFE_PP__13623}]\
            [get_cells {bridge.entries[0][19]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][19]$_DFFE_PP__13624}]\
+           [get_cells {bridge.entries[0][19]$_DFFE_PP__13519}]\
            [get_cells {bridge.entries[0][1]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][1]$_DFFE_PP__13625}]\
+           [get_cells {bridge.entries[0][1]$_DFFE_PP__13520}]\
            [get_cells {bridge.entries[0][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][20]$_DFFE_PP__13626}]\
            [get_cells {bridge.entries[0][21]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][21]$_DFFE_PP__13627}]\
+           [get_cells {bridge.entries[0][21]$_DFFE_PP__13522}]\
            [get_cells {bridge.entries[0][22]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][22]$_DFFE_PP__13523}]\
            [get_cells {bridge.entries[0][23]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][23]$_DFFE_PP__13524}]\
            [get_cells {bridge.entries[0][24]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][24]$_DFFE_PP__13525}]\
            [get_cells {bridge.entries[0][25]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][25]$_DFFE_PP__13526}]\
            [get_cells {bridge.entries[0][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][28]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][28]$_DFFE_PP__13529}]\
            [get_cells {bridge.entries[0][29]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][29]$_DFFE_PP__13635}]\
            [get_cells {bridge.entries[0][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][30]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][30]$_DFFE_PP__13637}]\
+           [get_cells {bridge.entries[0][30]$_DFFE_PP__13532}]\
            [get_cells {bridge.entries[0][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][31]$_DFFE_PP__13638}]\
            [get_cells {bridge.entries[0][32]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][35]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][35]$_DFFE_PP__13537}]\
            [get_cells {bridge.entries[0][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][36]$_DFFE_PP__13538}]\
            [get_cells {bridge.entries[0][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][38]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][38]$_DFFE_PP__13645}]\
            [get_cells {bridge.entries[0][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][3]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][3]$_DFFE_PP__13542}]\
            [get_cells {bridge.entries[0][40]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][40]$_DFFE_PP__13648}]\
+           [get_cells {bridge.entries[0][40]$_DFFE_PP__13543}]\
            [get_cells {bridge.entries[0][41]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][42]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][43]$_DFFE_PP_}]\
@@ -500,10 +501,10 @@ set_false_path -hold\
            [get_cells {bridge.entries[0][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][6]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[0][6]$_DFFE_PP__13550}]\
            [get_cells {bridge.entries[0][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][8]$_DFFE_PP_}]\
            [get_cells {bridge.entries[0][9]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[0][9]$_DFFE_PP__13658}]\
            [get_cells {bridge.entries[1][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][11]$_DFFE_PP_}]\
@@ -517,7 +518,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][20]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][20]$_DFFE_PP__13671}]\
            [get_cells {bridge.entries[1][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][23]$_DFFE_PP_}]\
@@ -525,7 +525,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][27]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][27]$_DFFE_PP__13678}]\
            [get_cells {bridge.entries[1][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][2]$_DFFE_PP_}]\
@@ -539,7 +538,6 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][37]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][39]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[1][39]$_DFFE_PP__13691}]\
            [get_cells {bridge.entries[1][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][41]$_DFFE_PP_}]\
@@ -547,6 +545,7 @@ set_false_path -hold\
            [get_cells {bridge.entries[1][43]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][4]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[1][4]$_DFFE_PP__13593}]\
            [get_cells {bridge.entries[1][5]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[1][7]$_DFFE_PP_}]\
@@ -555,33 +554,32 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][0]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][10]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][11]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][11]$_DFFE_PP__13706}]\
            [get_cells {bridge.entries[2][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][14]$_DFFE_PP__13709}]\
            [get_cells {bridge.entries[2][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][17]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][18]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][1]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][1]$_DFFE_PP__13610}]\
            [get_cells {bridge.entries[2][20]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][22]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][23]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][23]$_DFFE_PP__13614}]\
            [get_cells {bridge.entries[2][24]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][26]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][28]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][28]$_DFFE_PP__13619}]\
            [get_cells {bridge.entries[2][29]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][31]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][31]$_DFFE_PP__13728}]\
            [get_cells {bridge.entries[2][32]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[2][32]$_DFFE_PP__13729}]\
            [get_cells {bridge.entries[2][33]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][35]$_DFFE_PP_}]\
@@ -600,16 +598,14 @@ set_false_path -hold\
            [get_cells {bridge.entries[2][6]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][7]$_DFFE_PP_}]\
            [get_cells {bridge.entries[2][8]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[2][8]$_DFFE_PP__13642}]\
            [get_cells {bridge.entries[2][9]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][0]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][0]$_DFFE_PP__13749}]\
            [get_cells {bridge.entries[3][10]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][10]$_DFFE_PP__13750}]\
            [get_cells {bridge.entries[3][11]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][12]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][13]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][14]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][14]$_DFFE_PP__13754}]\
            [get_cells {bridge.entries[3][15]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][16]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][17]$_DFFE_PP_}]\
@@ -617,17 +613,18 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][19]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][1]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][20]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][20]$_DFFE_PP__13656}]\
            [get_cells {bridge.entries[3][21]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][22]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][22]$_DFFE_PP__13763}]\
            [get_cells {bridge.entries[3][23]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][24]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][24]$_DFFE_PP__13765}]\
            [get_cells {bridge.entries[3][25]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][26]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][26]$_DFFE_PP__13662}]\
            [get_cells {bridge.entries[3][27]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][28]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][29]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][29]$_DFFE_PP__13665}]\
            [get_cells {bridge.entries[3][2]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][30]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][31]$_DFFE_PP_}]\
@@ -636,15 +633,18 @@ set_false_path -hold\
            [get_cells {bridge.entries[3][34]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][35]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][36]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][36]$_DFFE_PP__13673}]\
            [get_cells {bridge.entries[3][37]$_DFFE_PP_}]\
-           [get_cells {bridge.entries[3][37]$_DFFE_PP__13779}]\
            [get_cells {bridge.entries[3][38]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][39]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][3]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][40]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][41]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][41]$_DFFE_PP__13679}]\
            [get_cells {bridge.entries[3][42]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][42]$_DFFE_PP__13680}]\
            [get_cells {bridge.entries[3][43]$_DFFE_PP_}]\
+           [get_cells {bridge.entries[3][43]$_DFFE_PP__13681}]\
            [get_cells {bridge.entries[3][44]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][4]$_DFFE_PP_}]\
            [get_cells {bridge.entries[3][5]$_DFFE_PP_}]\
@@ -656,50 +656,52 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
            [get_cells {bridge.result_data[0]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[0]$_DFFE_PP__13794}]\
+           [get_cells {bridge.result_data[0]$_DFFE_PP__13689}]\
            [get_cells {bridge.result_data[10]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[10]$_DFFE_PP__13795}]\
+           [get_cells {bridge.result_data[10]$_DFFE_PP__13690}]\
            [get_cells {bridge.result_data[11]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[11]$_DFFE_PP__13796}]\
+           [get_cells {bridge.result_data[11]$_DFFE_PP__13691}]\
            [get_cells {bridge.result_data[12]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[12]$_DFFE_PP__13797}]\
+           [get_cells {bridge.result_data[12]$_DFFE_PP__13692}]\
            [get_cells {bridge.result_data[13]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[13]$_DFFE_PP__13798}]\
            [get_cells {bridge.result_data[14]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[14]$_DFFE_PP__13799}]\
+           [get_cells {bridge.result_data[14]$_DFFE_PP__13694}]\
            [get_cells {bridge.result_data[15]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[15]$_DFFE_PP__13800}]\
+           [get_cells {bridge.result_data[15]$_DFFE_PP__13695}]\
            [get_cells {bridge.result_data[16]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[17]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[17]$_DFFE_PP__13802}]\
            [get_cells {bridge.result_data[18]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[19]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[19]$_DFFE_PP__13699}]\
            [get_cells {bridge.result_data[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[20]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[21]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[22]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[22]$_DFFE_PP__13703}]\
            [get_cells {bridge.result_data[23]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[23]$_DFFE_PP__13809}]\
+           [get_cells {bridge.result_data[23]$_DFFE_PP__13704}]\
            [get_cells {bridge.result_data[24]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[24]$_DFFE_PP__13810}]\
            [get_cells {bridge.result_data[25]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[25]$_DFFE_PP__13706}]\
            [get_cells {bridge.result_data[26]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[26]$_DFFE_PP__13812}]\
            [get_cells {bridge.result_data[27]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[28]$_SDFFCE_PN0P_}]\
+           [get_cells {bridge.result_data[28]$_SDFFCE_PN0P__13709}]\
            [get_cells {bridge.result_data[29]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[2]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[2]$_DFFE_PP__13711}]\
            [get_cells {bridge.result_data[30]$_SDFFCE_PN0P_}]\
            [get_cells {bridge.result_data[31]$_SDFFCE_PN0P_}]\
-           [get_cells {bridge.result_data[31]$_SDFFCE_PN0P__13818}]\
            [get_cells {bridge.result_data[3]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[4]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[4]$_DFFE_PP__13715}]\
            [get_cells {bridge.result_data[5]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[5]$_DFFE_PP__13716}]\
            [get_cells {bridge.result_data[6]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[7]$_DFFE_PP_}]\
+           [get_cells {bridge.result_data[7]$_DFFE_PP__13718}]\
            [get_cells {bridge.result_data[8]$_DFFE_PP_}]\
            [get_cells {bridge.result_data[9]$_DFFE_PP_}]\
-           [get_cells {bridge.result_data[9]$_DFFE_PP__13825}]\
            [get_cells {bridge.result_reason[0]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[1]$_DFFE_PP_}]\
            [get_cells {bridge.result_reason[2]$_DFFE_PP_}]\

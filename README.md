@@ -1,10 +1,13 @@
 # Hapuku-DSP
 
-**Status at this commit: three of five designs signed off.**** The RTL mends two faults found in every
-revision (DR28, the lock frame's stem 0 table read, and DR29, the FIFO reset
-asserting into registers it does not clear). Run 145 laid out all five designs
-from it (RTL of commit b813dfe, flow of commit c252f4a) and ran sign-off on
-each: the base, the final revision and the final revision 2 end SIGNOFF PASS; the 48 kHz grade and the grade revision 2 end SIGNOFF FAIL (setup -0.074 ns on two SRAMs' read paths, and a dangling buffer that the grade's routed ECO left). Figures below name their run and commit.
+**Status at this commit: three of five designs signed off.** The RTL mends three
+faults found in every revision (DR28, the lock frame's stem 0 table read, DR29,
+the FIFO reset asserting into registers it does not clear, and DR30, an entry
+applied at the lock edge). Run 146 laid out all five designs from it (RTL of
+commit 08a6e93, flow of commit ac5cde1) and ran sign-off on each: the base,
+the final revision and the final revision 2 end SIGNOFF PASS; the 48 kHz grade and
+the grade revision 2 end SIGNOFF FAIL (the grade on one antenna net and on 56.26%
+routed utilization against 56%, its revision 2 on the utilization). Figures below name their run and commit.
 
 Hapuku-DSP is the DSD256 mix, EQ and requantizer core of a mastering-console
 processor on IHP SG13G2. Eight one-bit stems pass through 64-tap one-bit FIRs
@@ -20,31 +23,33 @@ final revision at 147.456 MHz (6.7816 ns) in the base's slot. Revision 2 of both
 adds a crossfade status bit (`STATUS` bit 5, `RAMP`) and `INFO` at 0x21 as a
 functional ECO on the released routed database. Every design has the same
 1609.92 x 1016.82 um die, long side west to east. The base RTL was frozen at
-commit 7277a1a until the mends of DR28 and DR29, which change the RTL of every
+commit 7277a1a until the mends of DR28 to DR30, which change the RTL of every
 revision.
 
-![Routed layout of the base, run 145](runs/layout_small.png)
+![Routed layout of the base, run 146](runs/layout_small.png)
 
 ## Targets and results
 
-Sign-off of run 145 (`signoff run --record`, figures in `runs/signoff.csv`), on
-the layouts of the RTL of b813dfe made by the flow of commit c252f4a. The cell
+Sign-off of run 146 (`signoff run --record`, figures in `runs/signoff.csv`), on
+the layouts of the RTL of 08a6e93 made by the flow of commit ac5cde1. The cell
 count is sign-off's, without the SRAMs.
 
 | Target | Base | Final revision | 48 kHz grade | Final revision 2 | Grade revision 2 |
 |---|---|---|---|---|---|
-| run 145 verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (slack, structure), 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (slack, structure), 30 passed |
-| setup, slow corner | +0.502 ns | +0.195 ns | -0.074 ns (SRAM 5 and 6 read paths) | +0.197 ns | -0.074 ns (as the grade) |
-| hold at every corner | +0.066 ns | +0.016 ns | +0.078 ns | +0.054 ns | +0.078 ns |
-| about 31,500 cells (final: about 8% more) | 31,588 | 33,201 | 34,365 | 33,158 (patched RTL's netlist) | 34,302 (patched RTL's netlist) |
-| routed utilization 51% (others near 55%, at most 56%) | 50.79% | 54.78% | 55.85% | 54.81% | 55.87% |
-| power in the bench workload | 32.0 mW | 34.7 mW | 37.6 mW | 34.7 mW | 37.7 mW |
-| Release 1.2 verdict (run 138, without the mends) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| run 146 verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (antenna, goals), 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (goals), 31 passed |
+| setup, slow corner | +0.454 ns | +0.282 ns | +0.065 ns | +0.277 ns | +0.065 ns |
+| hold at every corner | +0.069 ns | +0.071 ns | +0.001 ns | +0.071 ns | +0.002 ns |
+| about 31,500 cells (final: about 8% more) | 32,070 | 33,067 | 34,622 | 33,194 (patched RTL's netlist) | 34,247 (patched RTL's netlist) |
+| routed utilization 51% (others near 55%, at most 56%) | 51.34% | 54.87% | 56.26% (over) | 54.89% | 56.29% (over, sign-off's figure) |
+| power in the bench workload | 33.0 mW | 33.7 mW | 37.5 mW | 33.7 mW | 37.6 mW |
+| Release 1.2 verdict (run 138, before the mends) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Utilization is the project's own check on the routed database (`make checks`).
 The base was signed off with `make signoff-base`; the other four ran the same own
 checks and `signoff run --record` by the same commands with the finished
-databases held, as the record of run 145 says.
+databases held, as the record of run 146 says.
+
+![Routed layout of the 48 kHz grade, run 146](runs/146_grade_layout.png)
 
 Earlier releases, their verdicts and the Release 1.3 work on the spare cells and
 the metal-only revision 3 are in [the release history](doc/releases.rst).
@@ -53,37 +58,39 @@ the metal-only revision 3 are in [the release history](doc/releases.rst).
 
 Closed at this commit:
 
-- DR28 and DR29 are mended in the RTL of every revision, and the `lock_frame` run
-  and the probe checks on the FIFO reset crossings fail before the mends and pass
-  after them on every configuration (runs 143 and 144).
+- DR28 to DR30 are mended in the RTL of every revision. The `lock_frame` run and
+  the probe checks on the FIFO reset crossings fail before the mends and pass after
+  them on every configuration (runs 143, 144 and 146). For DR30 the run locks twice
+  more with a table write and a table read waiting at the lock edge.
 - The base, the final revision and the final revision 2 are laid out from this
-  RTL and end SIGNOFF PASS (run 145). The base's routed utilization is back inside
-  51% +-1 with shared tie cells, and its sign-off reads the reset crossing bound
-  that its constraints state (3 ns on chip), as the final revision's has since
-  Release 1.0. The final revision 2's ECO planner finds its `INFO` tie in the new
-  netlist, and the new flops of both revisions 2 go on the shortest chains.
-- The router markers that the routed ECO could not clear (a net run into an
-  SRAM's outline on Metal4) are routed again by the markers stage, with 0 markers
-  and 0 antenna nets on all five designs.
+  RTL and end SIGNOFF PASS (run 146). The final revision's routed ECO keeps 0.1 ns
+  of hold margin, as the grade's does, and the revision 2 ECO places its new flops
+  and picks their nets so that none goes over the transition limit.
+- The grade's SRAM read paths meet setup: the routed ECO moves the clock pin of an
+  SRAM with under 0.1 ns of read slack up its clock path (SRAMs 5, 6 and 7 in run
+  146), and sign-off's slack check passes.
+- A repair buffer whose removal the global router refuses is kept whole or deleted,
+  so no buffer is left without connections (two deleted in the grade's ECO).
 
-Open (details in `signoff/pending` and the record of run 145):
+Open (details in `signoff/pending` and the record of run 146):
 
-- The 48 kHz grade misses setup by 0.074 ns on SRAM 5's and 6's read paths, whose
-  SRAM clock comes about 0.9 ns after the capturing registers' behind the tree's
-  delay buffers. A routed-ECO step that took those buffers out was tried twice and
-  taken out again. The grade revision 2, built on the grade's database, inherits
-  the miss.
-- The grade's routed ECO left a repair buffer (`place11489`) with no signal
-  connections when `remove_buffers` failed on it (GRT-0703); sign-off's structure
-  check fails on its undriven input, in both grade designs.
+- The 48 kHz grade fails sign-off's antenna check on one net (`net16113`, ratio
+  262 against 200 on Metal3 at an SRAM input hold cell), which the markers stage
+  routed again and left unrepaired, and the project's utilization check (56.26%
+  against at most 56%, which sign-off's goals check also reads). The grade
+  revision 2, built on the grade's database, inherits the utilization miss; its
+  own ECO rerouted the antenna net and passes the antenna check. The grade's hold
+  slack is +0.001 ns, with no margin. The project's own checks on the grade
+  revision 2 stopped at the placed-area check (56.3% against 56%), so its later own
+  checks did not run.
 - The hand-off figures of `doc/integration.rst` (IR drop, DRC, port timing) are of
-  run 112 and were not measured again on run 145's layouts; the views are run 145's.
+  run 112 and were not measured again on run 146's layouts; the views are run 146's.
 - The spares stage and the metal-only revision 3 last ran on the layouts of commit
   7bcc2a7 and are out of `make signoff`; revision 3's bench passes with the mends.
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
-- CI (`.ci/run`, clean clone, empty HOME) passed at 9b04ad9 (exit 0, 4 minutes 20 seconds); this commit changes only this line.
+- CI (`.ci/run`, clean clone, empty HOME) passed at 1a9a6f6 (exit 0, 6 minutes 42 seconds); the commits after it change documents, views and recorded figures only.
 
 ## Build and test
 
