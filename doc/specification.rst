@@ -511,23 +511,25 @@ apply edge (phase 4), and its result is returned with the read pointer. The
 status word has to wait for the slowest round trip, which we add up in ring
 cycles of 40 ns from the edge R that pushed the entry:
 
-======================================================= ===================
+======================================================= ==========================================
 Step                                                    Worst case
-======================================================= ===================
+======================================================= ==========================================
 write pointer through two ``clk`` flops                 3 cycles, 22.1 ns
 command register ahead of the decoder                   1 cycle, 7.4 ns
-wait for the next apply edge                            12 cycles, 88.6 ns
+wait for the next apply edge                            12 cycles, 88.6 ns (16 cycles, 118.1 ns,
+                                                        for an entry that waits at the lock edge)
 table access, read register and answer                  3 cycles, 22.1 ns
-total in the core domain                                140.3 ns
-first ``ring_clk`` flop after that (one edge late if    R+4 or R+5
+total in the core domain                                140.3 ns (169.8 ns at the lock edge)
+first ``ring_clk`` flop after that (one edge late if    R+4 or R+5 (R+5 at the lock edge)
 metastable)
 second flop                                             R+5 or R+6
 usable at the next edge                                 R+7
-======================================================= ===================
+======================================================= ==========================================
 
 So a read pushed at word 0 can return its data in words 7 and 8, and a write
 pushed at word 2 has its status ready for word 9. The margin is one ring edge
-when the first flop samples the pointer cleanly, and none when it resolves late. At the specified clocks the
+when the first flop samples the pointer cleanly, and none when it resolves late or the entry waited at
+the lock edge. At the specified clocks the
 queued status (11) cannot occur. The same budget shows why the FIFO never holds
 more than one entry at the specified clocks, since one packet takes 400 ns. It
 fills only when the core clock stops or runs far slower, and it then refuses
@@ -751,8 +753,8 @@ the compare and the adder no longer follow each other. The step taken and its
 timing are the same as in the final revision.
 
 The register path is counted in ``clk`` cycles, so it gets shorter: 20.3, 6.8, 81.4
-and 20.3 ns, 128.8 ns in all, and the first ``ring_clk`` flop still samples the
-pointer at R+4 or R+5.
+and 20.3 ns, 128.8 ns in all (156.0 ns for an entry that waits at the lock edge), and the first
+``ring_clk`` flop still samples the pointer at R+4 or R+5.
 
 The bench cases time their register writes in frames against the 40 ns ring, so
 the grade's cases are written for 6.7816 ns, and the bench runs at that period.
