@@ -10,5 +10,7 @@
 #   ECO_SRAM_CLOCK_TAP  an SRAM whose read paths have less than 0.1 ns of
 #                     setup slack on the extracted routes takes its clock
 #                     earlier up the tree (run 146)
+#   ECO_HOLD_RECOVERY a delay cell whose paths keep the hold margin with a 1x
+#                     buffer in its place takes the buffer (run 147)
 
-GRADE_ECO := ECO_HOLD_MARGIN=0.1 ECO_GATE_BUFFERS=1 ECO_SRAM_CLOCK_TAP=0.1
+GRADE_ECO := ECO_HOLD_MARGIN=0.1 ECO_GATE_BUFFERS=1 ECO_SRAM_CLOCK_TAP=0.1 ECO_HOLD_RECOVERY=1

@@ -432,6 +432,51 @@ if {[info exists ::env(ECO_SRAM_HOLD_MARGIN)]} {
   puts "SRAM input hold: $sram_hold_cells delay cells"
 }
 
+# hold cells with time to spare (speed grade, ECO_HOLD_RECOVERY)
+# The tree's and the global route's hold repairs worked on placement and
+# global-route estimates, and on the extracted routes of run 146 about half of
+# the grade's 1,049 delay cells sat on paths that kept 0.3 ns or more of hold
+# slack at the fast corner; with them the grade's routed utilization was
+# 56.26%, over its 56%. Each delay cell whose paths keep the hold margin above
+# with a 1x buffer in its place takes the buffer (16.3 um2 down to 7.3 um2),
+# one at a time, so that a chain of delay cells gives up only what it can.
+# The swap only speeds paths up. The scan ports are freed while it runs, so
+# the slack read covers shift and capture, and held at 0 again afterwards.
+if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set small_buffer [lindex [get_lib_cells */sg13g2_buf_1] 0]
+  set recovered 0
+  set recovered_area 0.0
+  set worst_hold [sta::worst_slack -min]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set name [$inst getName]
+    set output [get_pins $name/X]
+    set hold [get_property $output slack_min]
+    if {$hold eq "INF" || $hold < $eco_hold_margin} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    replace_cell [get_cells $name] $small_buffer
+    set swapped_hold [get_property $output slack_min]
+    set swapped_worst [sta::worst_slack -min]
+    if {$swapped_hold eq "INF" || $swapped_hold < $eco_hold_margin || $swapped_worst < min($worst_hold, $eco_hold_margin)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
+      continue
+    }
+    set new_master [$inst getMaster]
+    set recovered_area [expr {$recovered_area + $area - [ord::dbu_to_microns [$new_master getWidth]] * [ord::dbu_to_microns [$new_master getHeight]]}]
+    set worst_hold [expr {min($worst_hold, $swapped_worst)}]
+    incr recovered
+  }
+  puts [format "hold cells with time to spare: %d given a 1x buffer, %.0f um2 recovered, worst hold slack %.3f ns" \
+    $recovered $recovered_area [sta::worst_slack -min]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 # registers with a slow clock edge
 # A few leaf nets took long detours around the SRAMs in detailed routing (one
 # of 290 um between its pins was routed over 1,060 um in run 111), and their

@@ -61,13 +61,34 @@ if {[dict size $marker_nets] > 0} {
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion.rpt
   set_routing_layers -signal $signal_layers
   detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
+
+  # A net routed again here can break the antenna rule (run 146: the grade's
+  # net16113 left this stage at a ratio of 262 on Metal3, against 200), so
+  # it gets the ECO's antenna rounds, with the closures still in place. The
+  # fill comes out for the diodes and goes back in after them.
+  set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+  set antenna_rounds 0
+  for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
+    puts "antenna round $round: $antenna_nets nets"
+    if {$round == 1} {
+      remove_fillers
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
+    set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+    set antenna_rounds $round
+  }
+  if {$antenna_rounds > 0} {
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose -report_file_name $out/check_placement.rpt
+  }
   foreach closure $closures {
     odb::dbObstruction_destroy $closure
   }
   if {[file exists $out/drc.rpt]} {
     set drc_count [regexp -all -line {^\s*violation type:} [exec cat $out/drc.rpt]]
   }
-  set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 }
 puts "markers stage: $drc_count router markers, $antenna_nets antenna nets"
 set channel [open $out/drc_count.txt w]
