@@ -181,6 +181,89 @@ if {[info exists ::env(ECO_SRAM_CLOCK_TAP)]} {
   }
 }
 
+proc make_sram_taps {} {
+  global sram_taps failures
+  set block [ord::get_db_block]
+  foreach {name tap_name} $sram_taps {
+    set tap [$block findNet $tap_name]
+    if {$tap eq "NULL" || [sink_count_of $tap] >= 8} {
+      lappend failures "SRAM clock tap $tap_name of $name is gone or full"
+      continue
+    }
+    set clock_iterm [[$block findInst $name] findITerm A_CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $tap
+    puts "SRAM clock of $name taken from $tap_name"
+  }
+  set sram_taps {}
+}
+
+# The hold repair below keeps 0.05 ns, or ECO_HOLD_MARGIN. In the speed grade
+# the extraction read the command register's paths into the coefficient shadow
+# registers 0.065 ns shorter than the estimate there, which left +0.014 ns at
+# the fast corner in sign-off (run 126), so its flow sets 0.1 ns.
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+
+# hold cells with time to spare (speed grade, ECO_HOLD_RECOVERY)
+# The tree's and the global route's hold repairs worked on placement and
+# global-route estimates, and on the extracted routes of run 146 about half of
+# the grade's 1,049 delay cells sat on paths that kept 0.3 ns or more of hold
+# slack at the fast corner, many of them ahead of the SRAMs whose clocks the
+# taps above now take earlier; with them the grade's routed utilization was
+# 56.26%, over its 56%. So the taps are made here, and each delay cell whose
+# paths then keep the hold margin on the extracted routes with a 1x buffer in
+# its place, or else with the smallest delay cell, takes it, one cell at a
+# time, so that a chain of delay cells gives up only what it can. A swap only
+# speeds paths up, and it is kept only if the worst hold slack of the whole
+# design stays where it was just before (within 1 ps) or above the margin.
+# The extracted parasitics stay with the nets through a swap, whereas the
+# global-route estimate below re-estimated a swapped cell's nets another way
+# and read hold 0.1 ns short in a trial. A tap's new branch has no extracted
+# wire yet, so its SRAM's inputs read a little early here; the hold repair
+# below, which comes after, works on the estimate with the taps made. The
+# scan ports are freed while it runs, so the slack read covers shift and
+# capture, and held at 0 again afterwards, as the constraints hold them.
+if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
+  make_sram_taps
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set dbu [$block getDbUnitsPerMicron]
+  set recovered 0
+  set recovered_area 0.0
+  puts [format "hold recovery: worst hold slack %.3f ns before" [sta::worst_slack -min]]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set name [$inst getName]
+    set output [get_pins $name/X]
+    set hold [get_property $output slack_min]
+    if {$hold eq "INF" || $hold < $eco_hold_margin} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set worst_hold [sta::worst_slack -min]
+    foreach candidate {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+      set candidate_master [[ord::get_db] findMaster $candidate]
+      if {[$candidate_master getWidth] * [$candidate_master getHeight] >= $area} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+      set swapped_hold [get_property $output slack_min]
+      set swapped_worst [sta::worst_slack -min]
+      if {$swapped_hold ne "INF" && $swapped_hold >= $eco_hold_margin && $swapped_worst >= min($worst_hold, $eco_hold_margin) - 0.001} {
+        set recovered_area [expr {$recovered_area + double($area - [$candidate_master getWidth] * [$candidate_master getHeight]) / ($dbu * $dbu)}]
+        incr recovered
+        break
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
+    }
+  }
+  puts [format "hold cells with time to spare: %d given a smaller cell, %.0f um2 recovered, worst hold slack %.3f ns after" \
+    $recovered $recovered_area [sta::worst_slack -min]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 # drivers of slow nets
 # On the extracted routes the drivers of nets over the transition limit are
 # sized up in place, since a new size leaves the net and its parasitics as
@@ -390,11 +473,7 @@ if {[info exists ::env(BUFFER_CHAINS)]} {
   repair_timing -setup -setup_margin 0.05 -skip_buffering
 }
 
-# The hold repair keeps 0.05 ns, or ECO_HOLD_MARGIN. In the speed grade the
-# extraction read the command register's paths into the coefficient shadow
-# registers 0.065 ns shorter than the estimate here, which left +0.014 ns at
-# the fast corner in sign-off (run 126), so its flow sets 0.1 ns.
-set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# The hold repair keeps eco_hold_margin (above).
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.05
 
 # SRAM input hold
@@ -430,51 +509,6 @@ if {[info exists ::env(ECO_SRAM_HOLD_MARGIN)]} {
     }
   }
   puts "SRAM input hold: $sram_hold_cells delay cells"
-}
-
-# hold cells with time to spare (speed grade, ECO_HOLD_RECOVERY)
-# The tree's and the global route's hold repairs worked on placement and
-# global-route estimates, and on the extracted routes of run 146 about half of
-# the grade's 1,049 delay cells sat on paths that kept 0.3 ns or more of hold
-# slack at the fast corner; with them the grade's routed utilization was
-# 56.26%, over its 56%. Each delay cell whose paths keep the hold margin above
-# with a 1x buffer in its place takes the buffer (16.3 um2 down to 7.3 um2),
-# one at a time, so that a chain of delay cells gives up only what it can.
-# The swap only speeds paths up. The scan ports are freed while it runs, so
-# the slack read covers shift and capture, and held at 0 again afterwards.
-if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  set small_buffer [lindex [get_lib_cells */sg13g2_buf_1] 0]
-  set recovered 0
-  set recovered_area 0.0
-  set worst_hold [sta::worst_slack -min]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set name [$inst getName]
-    set output [get_pins $name/X]
-    set hold [get_property $output slack_min]
-    if {$hold eq "INF" || $hold < $eco_hold_margin} {
-      continue
-    }
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    replace_cell [get_cells $name] $small_buffer
-    set swapped_hold [get_property $output slack_min]
-    set swapped_worst [sta::worst_slack -min]
-    if {$swapped_hold eq "INF" || $swapped_hold < $eco_hold_margin || $swapped_worst < min($worst_hold, $eco_hold_margin)} {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
-      continue
-    }
-    set new_master [$inst getMaster]
-    set recovered_area [expr {$recovered_area + $area - [ord::dbu_to_microns [$new_master getWidth]] * [ord::dbu_to_microns [$new_master getHeight]]}]
-    set worst_hold [expr {min($worst_hold, $swapped_worst)}]
-    incr recovered
-  }
-  puts [format "hold cells with time to spare: %d given a 1x buffer, %.0f um2 recovered, worst hold slack %.3f ns" \
-    $recovered $recovered_area [sta::worst_slack -min]]
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # registers with a slow clock edge
@@ -570,17 +604,7 @@ foreach net [$block getNets] {
 }
 puts "clock buffers given a twin: $twins"
 
-foreach {name tap_name} $sram_taps {
-  set tap [$block findNet $tap_name]
-  if {$tap eq "NULL" || [sink_count_of $tap] >= 8} {
-    lappend failures "SRAM clock tap $tap_name of $name is gone or full"
-    continue
-  }
-  set clock_iterm [[$block findInst $name] findITerm A_CLK]
-  $clock_iterm disconnect
-  $clock_iterm connect $tap
-  puts "SRAM clock of $name taken from $tap_name"
-}
+make_sram_taps
 
 
 # new and resized drivers, on placement estimates
