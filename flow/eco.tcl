@@ -328,7 +328,8 @@ set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOL
 # extracted routes, and the one on the estimate below keeps ECO_HOLD_MARGIN.
 # All of this comes after the incremental global route has started, which
 # then routes the changed nets again (a buffer added before it stopped the
-# estimate with RSZ-0074 in a trial).
+# estimate with RSZ-0074 in a trial), and the incremental route is ended and
+# started again after the hold repair.
 if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
   make_sram_taps
   set recovery_margin [expr {[info exists ::env(ECO_EXTRACTED_HOLD_MARGIN)] ? $::env(ECO_EXTRACTED_HOLD_MARGIN) : $eco_hold_margin}]
@@ -374,6 +375,11 @@ if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
   if {[info exists ::env(ECO_EXTRACTED_HOLD_MARGIN)]} {
     repair_timing -hold -hold_margin $recovery_margin -setup_margin 0.05
     puts [format "hold repair on the extracted routes: worst hold slack %.3f ns" [sta::worst_slack -min]]
+    # The nets that this repair split get their global routes now: the
+    # estimate below read one of them on its old route and stopped the ECO
+    # with RSZ-0074 in a trial.
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
   }
 }
 
