@@ -306,81 +306,13 @@ global_route -start_incremental
 # the fast corner in sign-off (run 126), so its flow sets 0.1 ns.
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 
-# hold cells with time to spare (speed grade, ECO_HOLD_RECOVERY)
-# The tree's and the global route's hold repairs worked on placement and
-# global-route estimates, and on the extracted routes of run 146 about half of
-# the grade's 1,049 delay cells sat on paths that kept 0.3 ns or more of hold
-# slack at the fast corner, many of them ahead of the SRAMs whose clocks the
-# taps above now take earlier; with them the grade's routed utilization was
-# 56.26%, over its 56%. So the taps are made here, and each delay cell whose
-# paths then keep the hold margin on the extracted routes with a 1x buffer in
-# its place, or else with the smallest delay cell, takes it, one cell at a
-# time, so that a chain of delay cells gives up only what it can. A swap only
-# speeds paths up, and it is kept only if the worst hold slack of the whole
-# design stays where it was just before (within 1 ps) or above the margin.
-# The extracted parasitics stay with the nets through a swap, whereas the
-# global-route estimate below re-estimated a swapped cell's nets another way
-# and read hold 0.1 ns short in a trial. A tap's new branch has no extracted
-# wire yet, so its SRAM's inputs read a little early here. The scan ports are
-# freed while it runs, so the slack read covers shift and capture, and held
-# at 0 again afterwards, as the constraints hold them. With
-# ECO_EXTRACTED_HOLD_MARGIN the hold repair then also runs here, on the
-# extracted routes, and the one on the estimate below keeps ECO_HOLD_MARGIN.
-# All of this comes after the incremental global route has started, which
-# then routes the changed nets again (a buffer added before it stopped the
-# estimate with RSZ-0074 in a trial), and the incremental route is ended and
-# started again after the hold repair.
+# SRAM clock taps before the repair (speed grade, ECO_HOLD_RECOVERY)
+# With ECO_HOLD_RECOVERY the taps are made here, after the incremental global
+# route has started, so that the repairs below see the SRAMs' new clocks: run
+# 146 made them after the repair, whose hold cells ahead of SRAMs 5 and 6 were
+# then no longer needed.
 if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
   make_sram_taps
-  set recovery_margin [expr {[info exists ::env(ECO_EXTRACTED_HOLD_MARGIN)] ? $::env(ECO_EXTRACTED_HOLD_MARGIN) : $eco_hold_margin}]
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  set dbu [$block getDbUnitsPerMicron]
-  set recovered 0
-  set recovered_area 0.0
-  puts [format "hold recovery: worst hold slack %.3f ns before" [sta::worst_slack -min]]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set name [$inst getName]
-    set output [get_pins $name/X]
-    set hold [get_property $output slack_min]
-    if {$hold eq "INF" || $hold < $recovery_margin} {
-      continue
-    }
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set worst_hold [sta::worst_slack -min]
-    foreach candidate {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
-      set candidate_master [[ord::get_db] findMaster $candidate]
-      if {[$candidate_master getWidth] * [$candidate_master getHeight] >= $area} {
-        continue
-      }
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
-      set swapped_hold [get_property $output slack_min]
-      set swapped_worst [sta::worst_slack -min]
-      if {$swapped_hold ne "INF" && $swapped_hold >= $recovery_margin && $swapped_worst >= min($worst_hold, $recovery_margin) - 0.001} {
-        set recovered_area [expr {$recovered_area + double($area - [$candidate_master getWidth] * [$candidate_master getHeight]) / ($dbu * $dbu)}]
-        incr recovered
-        break
-      }
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
-    }
-  }
-  puts [format "hold cells with time to spare: %d given a smaller cell, %.0f um2 recovered, worst hold slack %.3f ns after" \
-    $recovered $recovered_area [sta::worst_slack -min]]
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-  # hold repair on the extracted routes (ECO_EXTRACTED_HOLD_MARGIN)
-  if {[info exists ::env(ECO_EXTRACTED_HOLD_MARGIN)]} {
-    repair_timing -hold -hold_margin $recovery_margin -setup_margin 0.05
-    puts [format "hold repair on the extracted routes: worst hold slack %.3f ns" [sta::worst_slack -min]]
-    # The nets that this repair split get their global routes now: the
-    # estimate below read one of them on its old route and stopped the ECO
-    # with RSZ-0074 in a trial.
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
-  }
 }
 
 # The repair estimates the nets it changes from their global routes. With
@@ -526,6 +458,67 @@ if {[info exists ::env(ECO_SRAM_HOLD_MARGIN)]} {
     }
   }
   puts "SRAM input hold: $sram_hold_cells delay cells"
+}
+
+# hold cells with time to spare (speed grade, ECO_HOLD_RECOVERY)
+# The tree's and the global route's hold repairs, and the one above, work on
+# placement and global-route estimates. On the extracted routes of run 146
+# about half of the grade's 1,049 delay cells sat on paths that kept 0.3 ns or
+# more of hold slack at the fast corner, and the grade's routed utilization
+# was 56.26%, over its 56%. So the extracted parasitics are read again here,
+# and each delay cell whose paths then keep the hold margin with a 1x buffer
+# in its place, or else with the smallest delay cell, takes it, one cell at a
+# time, so that a chain of delay cells gives up only what it can. A swap only
+# speeds paths up, and it is kept only if the worst hold slack of the whole
+# design stays where it was just before (within 1 ps) or above the margin.
+# The extracted parasitics stay with a net through a swap, whereas the
+# global-route estimate re-estimated a swapped cell's nets from a route that
+# no longer reached the moved pin and read hold 0.1 ns short in a trial. Nets
+# that the repairs above made or split have no extracted parasitics or only
+# part of them; the delay cells that this ECO added are left as they are. The
+# scan ports
+# are freed while it runs, so the slack read covers shift and capture, and
+# held at 0 again afterwards, as the constraints hold them.
+if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
+  read_spef -corner slow $out/slow.spef
+  read_spef -corner fast $out/fast.spef
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set dbu [$block getDbUnitsPerMicron]
+  set recovered 0
+  set recovered_area 0.0
+  puts [format "hold recovery: worst hold slack %.3f ns before" [sta::worst_slack -min]]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch] || ![dict exists $masters $name]} {
+      continue
+    }
+    set output [get_pins $name/X]
+    set hold [get_property $output slack_min]
+    if {$hold eq "INF" || $hold < $eco_hold_margin} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set worst_hold [sta::worst_slack -min]
+    foreach candidate {sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+      set candidate_master [[ord::get_db] findMaster $candidate]
+      if {[$candidate_master getWidth] * [$candidate_master getHeight] >= $area} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+      set swapped_hold [get_property $output slack_min]
+      set swapped_worst [sta::worst_slack -min]
+      if {$swapped_hold ne "INF" && $swapped_hold >= $eco_hold_margin && $swapped_worst >= min($worst_hold, $eco_hold_margin) - 0.001} {
+        set recovered_area [expr {$recovered_area + double($area - [$candidate_master getWidth] * [$candidate_master getHeight]) / ($dbu * $dbu)}]
+        incr recovered
+        break
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
+    }
+  }
+  puts [format "hold cells with time to spare: %d given a smaller cell, %.0f um2 recovered, worst hold slack %.3f ns after" \
+    $recovered $recovered_area [sta::worst_slack -min]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # registers with a slow clock edge
