@@ -474,9 +474,10 @@ if {[info exists ::env(ECO_SRAM_HOLD_MARGIN)]} {
 # The extracted parasitics stay with a net through a swap, whereas the
 # global-route estimate re-estimated a swapped cell's nets from a route that
 # no longer reached the moved pin and read hold 0.1 ns short in a trial. Nets
-# that the repairs above made or split have no extracted parasitics or only
-# part of them; the delay cells that this ECO added are left as they are. The
-# scan ports
+# that the repairs above made or split keep their estimates or have only part
+# of their extracted parasitics, so the delay cells that this ECO added are
+# judged partly on the estimate (run 147: 440 cells and 2,961 um2 without
+# them, 663,161 um2 of cells before routing, 55.99%). The scan ports
 # are freed while it runs, so the slack read covers shift and capture, and
 # held at 0 again afterwards, as the constraints hold them.
 if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
@@ -490,7 +491,7 @@ if {[info exists ::env(ECO_HOLD_RECOVERY)]} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
-    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch] || ![dict exists $masters $name]} {
+    if {![string match sg13g2_dlygate4sd* [$master getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [get_pins $name/X]
