@@ -787,10 +787,14 @@ foreach margin {1.0 4.0 10.0} {
   }
 }
 
+# The antenna repair routes its diodes' nets in an incremental global route,
+# which marks the guides congested where the marker rounds above left
+# overflow, and the detailed router then refused them (DRT-0352, the grade in
+# run 147), so it may leave congestion there.
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
   if {[catch {detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1} message]} {
     lappend failures "antenna round $round: $message"
     break

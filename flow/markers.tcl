@@ -73,7 +73,7 @@ if {[dict size $marker_nets] > 0} {
     if {$round == 1} {
       remove_fillers
     }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route -droute_end_iter 16 -output_drc $out/drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $out/antenna.rpt]
     set antenna_rounds $round
