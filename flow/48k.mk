@@ -23,9 +23,12 @@ GRADE_ENV := BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) BASE_GRID_DB=$(BASE_G
 # The routed ECO's own settings are hashed by the ECO stage alone.
 include flow/48k_settings.mk
 include flow/48k_eco.mk
-GRADE_MAKE := $(GRADE_TUNING) $(GRADE_ECO) FUNC_SDC=constraints/48k/func.sdc $(MAKE) BUILD=$(GRADE_BUILD) \
+# The routed hold settings are hashed by the markers stage alone.
+include flow/48k_hold.mk
+GRADE_MAKE := $(GRADE_TUNING) $(GRADE_ECO) $(GRADE_HOLD) FUNC_SDC=constraints/48k/func.sdc $(MAKE) BUILD=$(GRADE_BUILD) \
   THREADS=$(GRADE_THREADS) ROUTE_THREADS=$(GRADE_THREADS) SDC="$(GRADE_SDC_FILES)" \
-  COMMON="$(COMMON) flow/48k_settings.mk" ECO_INPUTS=flow/48k_eco.mk -o $(GRADE_BUILD)/pdn/$(DESIGN).odb
+  COMMON="$(COMMON) flow/48k_settings.mk" ECO_INPUTS=flow/48k_eco.mk HOLD_INPUTS=flow/48k_hold.mk \
+  -o $(GRADE_BUILD)/pdn/$(DESIGN).odb
 GRADE_STAGES := scan place cts route droute eco markers finish gds
 
 # at most 56% of the free core once routed (as the final revision), and the

@@ -54,12 +54,20 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.md5
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/eco.log flow/eco.tcl
 
 # nets that the ECO left with a router marker, routed again (flow/markers.tcl)
+# and, with ROUTED_HOLD_MARGIN (the grade's routed hold settings, HOLD_INPUTS), hold mended on the
+# parasitics of that routed database, extracted in a session of their own
+# (flow/extract.tcl, reading a link to it) (flow/hold_eco.tcl)
 $(BUILD)/markers/inputs.md5: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,flow/markers.tcl $(COMMON) $(SDC) $<)
+	$(call stamp,flow/markers.tcl flow/hold_eco.tcl flow/extract.tcl scripts/scale_spef.py $(HOLD_INPUTS) $(COMMON) $(SDC) $<)
 
 $(BUILD)/markers/$(DESIGN).odb: $(BUILD)/markers/inputs.md5
 	mkdir -p $(@D)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/markers.log flow/markers.tcl
+	if [ -n "$$ROUTED_HOLD_MARGIN" ]; then \
+	  rm -rf $(@D)/hold && mkdir -p $(@D)/hold/routed && ln -s ../../$(DESIGN).odb $(@D)/hold/routed/$(DESIGN).odb && \
+	  BUILD=$(@D)/hold EXTRACT_STAGE=routed $(OPENROAD) -log $(@D)/hold/extract.log flow/extract.tcl && \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) -log $(@D)/hold.log flow/hold_eco.tcl; \
+	fi
 
 $(BUILD)/final/inputs.md5: $(BUILD)/markers/$(DESIGN).odb FORCE
 	$(call stamp,flow/finish.tcl scripts/scale_spef.py $(COMMON) $(SDC) $<)
