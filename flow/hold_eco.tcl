@@ -46,7 +46,7 @@ proc hold_endpoints {margin} {
   set endpoints {}
   foreach path [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$path pin]
-    set slack [$path slack]
+    set slack [expr {[$path slack] * 1e9}]
     if {![dict exists $endpoints [get_full_name $pin]] || [dict get $endpoints [get_full_name $pin]] > $slack} {
       dict set endpoints [get_full_name $pin] $slack
     }
