@@ -20,6 +20,7 @@ set margin $::env(ROUTED_HOLD_MARGIN)
 open_stage markers
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+read_sdc $func_sdc
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
 set_propagated_clock [all_clocks]
@@ -70,6 +71,13 @@ global_route -start_incremental
 # in the next round while the pin stays below (three rounds at most). A pin
 # with less than 0.5 ns of setup slack stops the stage; an output port is
 # left to its port budget.
+# More than 50 pins below the margin means that the timing read here is not
+# that of the routed database (a first trial read the constraints before the
+# clock tree flag and found 281 pins at down to -1.8 ns), so the stage stops.
+set endpoints [hold_endpoints $margin]
+if {[dict size $endpoints] > 50} {
+  utl::error FLW 44 "routed hold: [dict size $endpoints] endpoints below the margin, worst [format %.3f [sta::worst_slack -min]] ns; the timing is not that of the routed database"
+}
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints [hold_endpoints $margin]
