@@ -48,8 +48,9 @@ proc hold_endpoints {margin} {
   foreach path [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$path pin]
     set slack [expr {[$path slack] * 1e9}]
-    if {![dict exists $endpoints [get_full_name $pin]] || [dict get $endpoints [get_full_name $pin]] > $slack} {
-      dict set endpoints [get_full_name $pin] $slack
+    set name [get_full_name $pin]
+    if {![dict exists $endpoints $name] || [lindex [dict get $endpoints $name] 1] > $slack} {
+      dict set endpoints $name [list $pin $slack]
     }
   }
   return $endpoints
@@ -85,9 +86,9 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   set round_added 0
-  dict for {name slack} $endpoints {
-    set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $name]]
-    if {$pin eq ""} {
+  dict for {name found} $endpoints {
+    lassign $found pin slack
+    if {[$pin is_top_level_port]} {
       # an output port: its hold is the port budget's, which sign-off judges
       if {$round == 1} {
         puts [format "output port %s at %.3f ns left to the port budget" $name $slack]
