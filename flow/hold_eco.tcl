@@ -85,6 +85,17 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[dict size $endpoints] == 0} {
     break
   }
+  # setup slack as sign-off's capture mode reads it: with the scan ports free
+  # the mixed modes gave SRAM 5's A_MEN -14.8 ns in a trial
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set setups {}
+  dict for {name found} $endpoints {
+    set pin [lindex $found 0]
+    if {![$pin is_top_level_port]} {
+      dict set setups $name [get_property $pin slack_max]
+    }
+  }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   set round_added 0
   dict for {name found} $endpoints {
     lassign $found pin slack
@@ -95,7 +106,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       continue
     }
-    set setup [get_property $pin slack_max]
+    set setup [dict get $setups $name]
     set need [expr {$margin - $slack}]
     if {$setup ne "INF" && $setup < $need + 0.5} {
       lappend failures "routed hold: $name ([format %.3f $slack] ns) has only [format %.3f $setup] ns of setup slack"
