@@ -20,22 +20,22 @@ hapuku_dsp,wire_length_um,1.89811e+06
 hapuku_dsp_48k,bench_cycles_per_frame,12
 hapuku_dsp_48k,bench_eq_sections,1
 hapuku_dsp_48k,bench_latency_cycles,22
-hapuku_dsp_48k,cell_area_um2,661931
+hapuku_dsp_48k,cell_area_um2,662387
 hapuku_dsp_48k,core_area_um2,1.58044e+06
 hapuku_dsp_48k,die_area_um2,1.637e+06
 hapuku_dsp_48k,excepted_endpoints,785
 hapuku_dsp_48k,exceptions,18
-hapuku_dsp_48k,free_core_utilization_pct,55.8811
-hapuku_dsp_48k,hold_slack_ns,-0.205817
+hapuku_dsp_48k,free_core_utilization_pct,55.9195
+hapuku_dsp_48k,hold_slack_ns,0.00182
 hapuku_dsp_48k,latency_over_bound_cycles,-1
 hapuku_dsp_48k,latency_spread_cycles,0
-hapuku_dsp_48k,max_delays_ns,85.596
+hapuku_dsp_48k,max_delays_ns,85.5961
 hapuku_dsp_48k,period_ns,6.7816
-hapuku_dsp_48k,power_mw,37.4445
-hapuku_dsp_48k,setup_slack_ns,0.225089
+hapuku_dsp_48k,power_mw,37.4659
+hapuku_dsp_48k,setup_slack_ns,0.225088
 hapuku_dsp_48k,synth_cells,34622
 hapuku_dsp_48k,timed_endpoints,25587
-hapuku_dsp_48k,wire_length_um,2.10826e+06
+hapuku_dsp_48k,wire_length_um,2.10888e+06
 hapuku_dsp_48k_r2,bench_cycles_per_frame,12
 hapuku_dsp_48k_r2,bench_eq_sections,1
 hapuku_dsp_48k_r2,bench_latency_cycles,22
