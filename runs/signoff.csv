@@ -39,22 +39,22 @@ hapuku_dsp_48k,wire_length_um,2.10888e+06
 hapuku_dsp_48k_r2,bench_cycles_per_frame,12
 hapuku_dsp_48k_r2,bench_eq_sections,1
 hapuku_dsp_48k_r2,bench_latency_cycles,22
-hapuku_dsp_48k_r2,cell_area_um2,662191
+hapuku_dsp_48k_r2,cell_area_um2,662646
 hapuku_dsp_48k_r2,core_area_um2,1.58044e+06
 hapuku_dsp_48k_r2,die_area_um2,1.637e+06
 hapuku_dsp_48k_r2,excepted_endpoints,785
 hapuku_dsp_48k_r2,exceptions,18
-hapuku_dsp_48k_r2,free_core_utilization_pct,55.903
-hapuku_dsp_48k_r2,hold_slack_ns,-0.204971
+hapuku_dsp_48k_r2,free_core_utilization_pct,55.9414
+hapuku_dsp_48k_r2,hold_slack_ns,0.002414
 hapuku_dsp_48k_r2,latency_over_bound_cycles,-1
 hapuku_dsp_48k_r2,latency_spread_cycles,0
-hapuku_dsp_48k_r2,max_delays_ns,85.5947
+hapuku_dsp_48k_r2,max_delays_ns,85.5948
 hapuku_dsp_48k_r2,period_ns,6.7816
-hapuku_dsp_48k_r2,power_mw,37.4662
-hapuku_dsp_48k_r2,setup_slack_ns,0.220547
+hapuku_dsp_48k_r2,power_mw,37.4878
+hapuku_dsp_48k_r2,setup_slack_ns,0.220545
 hapuku_dsp_48k_r2,synth_cells,34247
 hapuku_dsp_48k_r2,timed_endpoints,25599
-hapuku_dsp_48k_r2,wire_length_um,2.1107e+06
+hapuku_dsp_48k_r2,wire_length_um,2.11128e+06
 hapuku_dsp_final,bench_cycles_per_frame,12
 hapuku_dsp_final,bench_eq_sections,1
 hapuku_dsp_final,bench_latency_cycles,22

@@ -430,7 +430,7 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {clk}] 21.0000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}]\
-    -to [get_clocks {ring_clk}] 7.9941
+    -to [get_clocks {ring_clk}] 7.9942
 set_false_path -hold\
     -from [get_clocks {clk}]\
     -to [list [get_cells {bridge.read_pointer_sync.meta[0]$_DFF_PN0_}]\
