@@ -1,13 +1,15 @@
 # Hapuku-DSP
 
-**Status at this commit: three of five designs signed off.** The RTL mends three
+**Status at this commit: all five designs signed off.** The RTL mends three
 faults found in every revision (DR28, the lock frame's stem 0 table read, DR29,
 the FIFO reset asserting into registers it does not clear, and DR30, an entry
 applied at the lock edge). Run 146 laid out all five designs from it (RTL of
-commit 08a6e93, flow of commit ac5cde1) and ran sign-off on each: the base,
-the final revision and the final revision 2 end SIGNOFF PASS; the 48 kHz grade and
-the grade revision 2 end SIGNOFF FAIL (the grade on one antenna net and on 56.26%
-routed utilization against 56%, its revision 2 on the utilization). Figures below name their run and commit.
+commit 08a6e93) and signed off the base, the final revision and the final
+revision 2 (flow of commit ac5cde1). Run 147 laid out the 48 kHz grade and its
+revision 2 again with the flow of commit e9b78ff, whose routed ECO gives back
+delay cells with time to spare and whose last step mends hold on the routed
+database: the grade ends SIGNOFF PASS at 55.92% routed utilization, and the grade revision 2, its ECO, ends SIGNOFF PASS at 55.94%.
+Figures below name their run and commit.
 
 Hapuku-DSP is the DSD256 mix, EQ and requantizer core of a mastering-console
 processor on IHP SG13G2. Eight one-bit stems pass through 64-tap one-bit FIRs
@@ -30,26 +32,31 @@ revision.
 
 ## Targets and results
 
-Sign-off of run 146 (`signoff run --record`, figures in `runs/signoff.csv`), on
-the layouts of the RTL of 08a6e93 made by the flow of commit ac5cde1. The cell
-count is sign-off's, without the SRAMs.
+Sign-off (`signoff run --record`, figures in `runs/signoff.csv`) of the
+layouts of the RTL of 08a6e93: the base, the final revision and the final
+revision 2 from run 146 (flow of commit ac5cde1), the grade and the grade
+revision 2 from run 147 (flow of commit e9b78ff, which gives the base and the
+final revision the same databases as run 146's). The cell count is sign-off's,
+without the SRAMs.
 
 | Target | Base | Final revision | 48 kHz grade | Final revision 2 | Grade revision 2 |
 |---|---|---|---|---|---|
-| run 146 verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (antenna, goals), 30 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL (goals), 31 passed |
-| setup, slow corner | +0.454 ns | +0.282 ns | +0.065 ns | +0.277 ns | +0.065 ns |
-| hold at every corner | +0.069 ns | +0.071 ns | +0.001 ns | +0.071 ns | +0.002 ns |
-| about 31,500 cells (final: about 8% more) | 32,070 | 33,067 | 34,622 | 33,194 (patched RTL's netlist) | 34,247 (patched RTL's netlist) |
-| routed utilization 51% (others near 55%, at most 56%) | 51.34% | 54.87% | 56.26% (over) | 54.89% | 56.29% (over, sign-off's figure) |
-| power in the bench workload | 33.0 mW | 33.7 mW | 37.5 mW | 33.7 mW | 37.6 mW |
+| verdict | run 146: SIGNOFF PASS, 30 passed | run 146: SIGNOFF PASS, 32 passed | run 147: SIGNOFF PASS, 32 passed | run 146: SIGNOFF PASS, 32 passed | run 147: SIGNOFF PASS, 32 passed |
+| setup, slow corner | +0.454 ns | +0.282 ns | +0.225 ns | +0.277 ns | +0.221 ns |
+| hold at every corner | +0.069 ns | +0.071 ns | +0.002 ns | +0.071 ns | +0.002 ns |
+| about 31,500 cells (final: about 8% more) | 32,070 | 33,067 | 34,611 | 33,194 (patched RTL's netlist) | 34,247 (patched RTL's netlist) |
+| routed utilization 51% (others near 55%, at most 56%) | 51.34% | 54.87% | 55.92% | 54.89% | 55.94% |
+| power in the bench workload | 33.0 mW | 33.7 mW | 37.5 mW | 33.7 mW | 37.5 mW |
 | Release 1.2 verdict (run 138, before the mends) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Utilization is the project's own check on the routed database (`make checks`).
 The base was signed off with `make signoff-base`; the other four ran the same own
 checks and `signoff run --record` by the same commands with the finished
-databases held, as the record of run 146 says.
+databases held, as the records of runs 146 and 147 say. The grade's hold slack
+(+0.002 ns) is that of its `master_bit` output ports against their port budget;
+the worst register path in its hold reports holds +0.073 ns at the fast corner.
 
-![Routed layout of the 48 kHz grade, run 146](runs/146_grade_layout.png)
+![Routed layout of the 48 kHz grade, run 147](runs/147_grade_layout.png)
 
 Earlier releases, their verdicts and the Release 1.3 work on the spare cells and
 the metal-only revision 3 are in [the release history](doc/releases.rst).
@@ -71,26 +78,42 @@ Closed at this commit:
   146), and sign-off's slack check passes.
 - A repair buffer whose removal the global router refuses is kept whole or deleted,
   so no buffer is left without connections (two deleted in the grade's ECO).
+- The 48 kHz grade ends SIGNOFF PASS (run 147). Its routed ECO makes the SRAM
+  clock taps before its repairs and then gives each delay cell whose paths keep
+  0.1 ns of hold on the extracted parasitics a 1x buffer or the smallest delay
+  cell (607 cells, 4,278 um2), which takes the routed utilization to 55.92%; the
+  markers stage repairs antennas on the nets it routes again; and a last step on
+  the routed database's own extraction puts delay cells ahead of the pins below
+  0.05 ns of hold (30 cells, 11 of them at SRAM 5, whose tap branch the ECO
+  could not see).
+- The specification's register path budget counts the longer wait of an entry
+  at the lock edge (16 cycles, 169.8 ns, first `ring_clk` flop at R+5).
 
-Open (details in `signoff/pending` and the record of run 146):
+Open (details in `signoff/pending` and the records of runs 146 and 147):
 
-- The 48 kHz grade fails sign-off's antenna check on one net (`net16113`, ratio
-  262 against 200 on Metal3 at an SRAM input hold cell), which the markers stage
-  routed again and left unrepaired, and the project's utilization check (56.26%
-  against at most 56%, which sign-off's goals check also reads). The grade
-  revision 2, built on the grade's database, inherits the utilization miss; its
-  own ECO rerouted the antenna net and passes the antenna check. The grade's hold
-  slack is +0.001 ns, with no margin. The project's own checks on the grade
-  revision 2 stopped at the placed-area check (56.3% against 56%), so its later own
-  checks did not run.
+- The project's own clock check fails on the grade revision 2: it reads the
+  routed database, where it counts the clock pins of SRAMs 5 to 7, which the
+  grade's ECO taps up to 0.2 ns before their read registers on purpose, and
+  finds a spread of 0.557 ns at the slow corner against its bound of 0.4 ns
+  (SRAM 5 at 1.847 ns). The grade passes it on its clock tree database, before
+  the taps; sign-off's clock checks pass on both.
+- The grade's hold slack is +0.002 ns, on its `master_bit` output ports against
+  their port budget, with no margin there.
+- The markers stage's antenna rounds did not clear a net whose long Metal3 run
+  ends on the gate: tried on run 146's ECO database, three diodes put 25 to 45 um
+  from the pin left `net16113` at a ratio of 383 (run 147's layout has no such
+  net). The flow's own timing report after the final stage reads -0.016 ns of
+  hold at the fast corner on the grade, where sign-off reads +0.002 ns; the
+  difference was not traced.
 - The hand-off figures of `doc/integration.rst` (IR drop, DRC, port timing) are of
-  run 112 and were not measured again on run 146's layouts; the views are run 146's.
+  run 112 and were not measured again on runs 146 and 147's layouts; the views are
+  of the layouts in the table above.
 - The spares stage and the metal-only revision 3 last ran on the layouts of commit
   7bcc2a7 and are out of `make signoff`; revision 3's bench passes with the mends.
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
-- CI (`.ci/run`, clean clone, empty HOME) passed at 1a9a6f6 (exit 0, 6 minutes 42 seconds); the commits after it change documents, views and recorded figures only.
+- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds); the commits after it change documents, views and recorded figures only.
 
 ## Build and test
 
