@@ -90,12 +90,14 @@ ring_rate       back-to-back packets, a full FIFO with ``clk`` stopped (four    
                 resets taken at the phase-0 edge and at the launch edge with the
                 stems held back, ``MUTE`` cleared and set again before the lock,
                 and 17 resets between clock edges (FIFO reset crossings below)
-lock_frame      both resets, tables and one gain per bus loaded and ``MUTE``       0.5 s
+lock_frame      both resets, tables and one gain per bus loaded and ``MUTE``       1.0 s
                 cleared before the lock, every stem at -1, both buses compared
                 with the model from the lock frame; two more locks whose first
                 strobe falls on an apply edge of the count before the lock, with
                 a table write and then a table read waiting for that edge, each
-                refused with reason 3 in the lock frame
+                refused with reason 3 in the lock frame; a fourth lock whose
+                first strobe falls one edge after such an apply edge, with a
+                table write waiting for it, accepted before the lock
 commit          a live commit of new bands while a tone plays, and a shadow write  1.0 s
                 after it that must wait for the next commit
 overload        gains that overload the left bus upwards and the right bus         1.0 s
@@ -110,6 +112,9 @@ registers       randomized register traffic while muted: every register, unmappe
 =============== ================================================================= ========
 
 The times are for the RTL with Verilator on one core. The whole set takes about 11 s.
+The time of lock_frame, with its fourth lock, is of run 148 (0.91 to 1.14 s in two
+runs of its bench binary; the bench without the fourth lock took 0.89 to 1.02 s
+there).
 
 The workload is long on purpose. A fault in the low bits of the requantizer's carry-save
 sum changes the sum by a few thousand LSB, so it flips an output bit only in a frame
@@ -155,6 +160,17 @@ which also sets ``STATUS.REFUSED``. Every stem is at -1, so the datapath reads e
 alone and the output must be the same 256 frames as in the first lock. Afterwards the
 bench mutes and reads 0x055 back as it was loaded. A core that took the write gets the
 loaded word back, so that the read's lock starts from the same tables.
+
+The count's own phase is checked by a fourth lock. Its table write is planned in the same
+way, 5 to 10 cycles before an apply edge of the count, but the first strobe falls one
+edge after that apply edge. The count must then apply the write at its own edge, before
+the lock and while ``MUTED`` reads 1, so the write is accepted, ``STATUS`` reads only
+``LOCKED`` afterwards, and 0x055 reads back as the written word, which the bench then
+writes back to the loaded one. The output must again be the same 256 frames. A count
+that is one or more edges late meets the lock edge first, where nothing is applied, and
+refuses the write in the lock frame. A count that is early takes the entry of the second
+and third locks before the lock, so those locks fail instead. Only the ports show the
+outcome: the status word, ``STATUS`` and the word read back.
 
 ``model/make_cases.py`` writes ``lock_frame/expect.hex`` (256 frames) and checks that the
 case tells a lost stem 0 read apart: with the left input at 0 in frame 0 the model's first
@@ -407,6 +423,29 @@ step would load the same value, and it leaves its reset value at once, which the
 ring side never reads because it reports a flushed entry itself. With the second the
 old shift stays only until the first clock edge of the reset, which loads the
 cleared shadow shift, and no frame uses it in between.
+
+Mutants of the count before the lock, applied by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We applied the reset values below for the core's count before the lock (``core_regs``,
+``free_phase``) one at a time to a copy of the base RTL and ran sign-off's bench check
+(``signoff run --only design,bench``) on each copy. The count applies entries at the
+7th, 19th, 31st and every twelfth ``clk`` edge after the reset release (interface
+document, Stems and framing), and every other reset value moves those edges.
+
+=============================================== ==========================================
+Reset value of ``free_phase``                   Result of the bench check
+=============================================== ==========================================
+0 (the RTL)                                     passes, 14 of 14
+all ones (15; the count is one edge late)       fails ``lock_frame`` at its fourth lock:
+                                                the write is refused with reason 3 in the
+                                                lock frame instead of accepted before it
+10 (two edges late)                             fails ``lock_frame`` at its fourth lock,
+                                                as above
+1 (one edge early)                              fails ``lock_frame`` at its second lock:
+                                                the write is accepted before the lock
+                                                instead of refused with reason 3
+=============================================== ==========================================
 
 The speed grade runs the final revision's patched bench at 6.7816 ns
 (``+period_ns``, which sign-off appends from the design description). Its cases are

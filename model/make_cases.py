@@ -489,8 +489,11 @@ def check_overload(name, plan):
 LOCK_FRAMES = 256
 LOCK_GAIN = 0x10000
 
-# packets of each lock with a table access waiting at the lock edge
+# packets of each lock with a table access waiting for an apply edge of the count, and
+# the number of such locks: a write and a read waiting at the lock edge, and a write
+# waiting at an apply edge one edge before it
 LOCK_ACCESS_PACKETS = 11
+LOCK_ACCESS_RUNS = 3
 
 
 def lock_frame_stream(sections, tables, first_left_gain):
@@ -527,7 +530,7 @@ def build_lock_frame(sections, tables, output):
     params[P_MAGIC] = MAGIC
     params[P_SCRAMBLE] = SCRAMBLE
     frames = bring_up_frames(sections) + setup_frames(sections, 2048, 4) + LOCK_FRAMES + 60
-    frames += 2 * (SEQUENTIAL_FRAMES * LOCK_ACCESS_PACKETS + LOCK_FRAMES + 60)
+    frames += LOCK_ACCESS_RUNS * (SEQUENTIAL_FRAMES * LOCK_ACCESS_PACKETS + LOCK_FRAMES + 60)
     params[P_WATCHDOG] = int(frames * FRAME_NS * 1.5 + 200_000)
     params[P_RUN] = LOCK_FRAMES
     bits = [0] * (LOCK_FRAMES // 16)

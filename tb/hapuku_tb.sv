@@ -1693,12 +1693,19 @@ module hapuku_tb;
   endtask
 
   // A table access waiting for an apply edge of the count before the lock (edges 7, 19,
-  // 31 ... after the core reset release), with the first strobe at that edge. It must go on
-  // waiting until E4 of the unmuted lock frame and be refused there (reason 3). With every
-  // stem at -1 the datapath reads only entry 0, so the output is the lock_frame stream
-  // either way.
-  task automatic lock_frame_waiting_access(input logic [1:0] op, input int frames);
+  // 31 ... after the core reset release), with the first strobe strobe_delay edges after it.
+  // With the strobe at that edge (0) the access must go on waiting until E4 of the unmuted
+  // lock frame and be refused there (reason 3). With the strobe one edge later (1) the count
+  // applies it at its own edge, before the lock and while MUTED reads 1, so it must be
+  // accepted; a count that runs one or more edges late instead meets the lock edge, where
+  // nothing is applied, and refuses it in the lock frame. With every stem at -1 the datapath
+  // reads only entry 0, so the output is the lock_frame stream either way.
+  task automatic lock_frame_waiting_access(input logic [1:0] op, input int frames, input int strobe_delay);
     string what;
+    string lock_text;
+    logic [31:0] written;
+    logic [1:0] outcome;
+    logic [3:0] reason;
     logic [31:0] loaded;
     logic [31:0] value;
     int word;
@@ -1718,6 +1725,10 @@ module hapuku_tb;
     what = op == OP_WRITE ? "table write" : "table read";
     word = op == OP_WRITE ? 2 : 0;
     loaded = table_entry(TABLES_REAL, int'(LOCK_TABLE_ADDR));
+    written = loaded + 32'h5000_0000;
+    lock_text = strobe_delay == 0 ? "the lock edge" : $sformatf("an apply edge %0d clk edges before the lock edge", strobe_delay);
+    outcome = strobe_delay == 0 ? REFUSED : ACCEPTED;
+    reason = strobe_delay == 0 ? REASON_UNMUTED : 4'd0;
 
     lock_frame_resets(release_edge);
     lock_frame_settings();
@@ -1756,18 +1767,19 @@ module hapuku_tb;
       @(negedge ring_clk);
     end
     #1;
-    ring_push(op, LOCK_TABLE_ADDR, op == OP_WRITE ? loaded + 32'h5000_0000 : 32'h0, id);
-    expect_packet(id, REFUSED, REASON_UNMUTED, 32'h0, 32'h0, {what, " waiting at the lock edge"});
+    ring_push(op, LOCK_TABLE_ADDR, op == OP_WRITE ? written : 32'h0, id);
+    expect_packet(id, outcome, reason, outcome == ACCEPTED && op == OP_READ ? loaded : 32'h0,
+                  outcome == ACCEPTED && op == OP_READ ? 32'hffff_ffff : 32'h0, {what, " waiting at ", lock_text});
     wait_word_edge(id, word);
     arrival_ns = last_ring_rise;
     if (packet_first_edge[id] + word != arrival_edge) begin
       fail($sformatf("%s before the lock: word %0d taken at ring edge %0d, planned for %0d", what, word, packet_first_edge[id] + word, arrival_edge));
     end
 
-    // first strobe at the apply edge
+    // first strobe at the apply edge, or strobe_delay edges after it
     do begin
       @(negedge clk);
-    end while (edge_count < apply_edge - 3);
+    end while (edge_count < apply_edge + strobe_delay - 3);
     #1;
     lock = frame_count;
     cycles_to_e0 = 1;
@@ -1777,29 +1789,42 @@ module hapuku_tb;
     end
     apply_ns = last_clk_rise;
     lead = (apply_ns - arrival_ns) / clk_period_ns;
-    if (frame_count != lock + 1 || e0_edge[lock] != apply_edge) begin
-      fail($sformatf("%s before the lock: the lock strobe missed the apply edge %0d of the count", what, apply_edge));
+    while (edge_count < apply_edge + strobe_delay) begin
+      @(negedge clk);
+    end
+    if (frame_count != lock + 1 || e0_edge[lock] != apply_edge + strobe_delay) begin
+      fail($sformatf("%s before the lock: the lock strobe missed edge %0d, %0d after the apply edge %0d of the count",
+                     what, apply_edge + strobe_delay, strobe_delay, apply_edge));
     end
     if (lead < 5.0 || lead > 10.0) begin
-      fail($sformatf("%s before the lock: its entry arrived %.2f cycles before the lock edge, not 5 to 10", what, lead));
+      fail($sformatf("%s before the lock: its entry arrived %.2f cycles before the apply edge, not 5 to 10", what, lead));
     end
-    note($sformatf("%s: entry taken %.2f cycles before the lock at edge %0d of the count, one of its apply edges", what, lead, apply_edge - release_edge));
+    note($sformatf("%s: entry taken %.2f cycles before edge %0d of the count, one of its apply edges, with the lock strobe %0d edges after it",
+                   what, lead, apply_edge - release_edge, strobe_delay));
 
-    lock_frame_compare(lock, frames, $sformatf("lock frame %0d with a %s waiting", lock, what));
+    lock_frame_compare(lock, frames, $sformatf("lock frame %0d with a %s waiting at %s", lock, what, lock_text));
 
-    // refusal and STATUS
+    // outcome and STATUS
     wait_packet(id);
-    refused_flag = 1'b1;
-    check_status_now(STATUS_LOCKED | STATUS_REFUSED, {"STATUS after the ", what, " refused in the lock frame"});
+    if (outcome == REFUSED) begin
+      refused_flag = 1'b1;
+      check_status_now(STATUS_LOCKED | STATUS_REFUSED, {"STATUS after the ", what, " refused in the lock frame"});
+    end else begin
+      check_status_now(STATUS_LOCKED, {"STATUS after the ", what, " applied before the lock"});
+    end
 
-    // The word can be read back only while muted. A core that took the write gets the
-    // loaded word back, so nothing after this depends on the failure.
+    // The word can be read back only while muted. It must hold the written word after an
+    // accepted write and the loaded word otherwise, and the loaded word is written back
+    // where it differs, so nothing after this depends on the outcome.
     write_register(ADDR_CONTROL, 32'h1);
     wait (muted_known);
     check_register(ADDR_CONTROL, 32'h3, "CONTROL after the mute");
     read_register(LOCK_TABLE_ADDR, value);
+    if (value !== (outcome == ACCEPTED && op == OP_WRITE ? written : loaded)) begin
+      fail($sformatf("table word %h reads %h after the %s waiting at %s, %h was loaded%s", LOCK_TABLE_ADDR, value, what,
+                     lock_text, loaded, op == OP_WRITE ? $sformatf(" and %h written", written) : ""));
+    end
     if (value !== loaded) begin
-      fail($sformatf("table word %h reads %h after the %s waiting at the lock edge, %h was loaded", LOCK_TABLE_ADDR, value, what, loaded));
       write_register(LOCK_TABLE_ADDR, loaded);
       check_register(LOCK_TABLE_ADDR, loaded, "table word written back");
     end
@@ -1835,9 +1860,11 @@ module hapuku_tb;
     lock_frame_compare(lock, frames, $sformatf("lock frame %0d", lock));
     write_register(ADDR_CONTROL, 32'h1);
 
-    // a table write, then a table read, waiting at the lock edge; the SRAM keeps the tables
-    lock_frame_waiting_access(OP_WRITE, frames);
-    lock_frame_waiting_access(OP_READ, frames);
+    // a table write, then a table read, waiting at the lock edge; then a table write waiting
+    // at an apply edge one edge before the lock edge; the SRAM keeps the tables
+    lock_frame_waiting_access(OP_WRITE, frames, 0);
+    lock_frame_waiting_access(OP_READ, frames, 0);
+    lock_frame_waiting_access(OP_WRITE, frames, 1);
   endtask
 
   bit lock_frame_request = 1'b0;
