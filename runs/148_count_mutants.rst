@@ -1,0 +1,69 @@
+Run 148: the core's count before the lock, seen at the ports
+=============================================================
+
+The core serves the ring before the lock on a 12-cycle count of its own
+(``core_regs``, ``free_phase``), which applies entries at the 7th, 19th, 31st
+and every twelfth ``clk`` edge after the core reset release (interface document,
+Stems and framing). A reset value of all ones for that count makes it one edge
+late. This run adds the lock_frame step that shows such a count at the ports and
+applies count mutants by hand to copies of the base RTL. The RTL is unchanged
+(that of commit 08a6e93).
+
+The step
+--------
+
+``lock_frame`` locks a fourth time, after both resets, with a table write
+planned 5 to 10 cycles before an apply edge of the count, as in its second lock,
+but with the first strobe one edge after that apply edge. The count must apply
+the write there, before the lock and while ``MUTED`` reads 1: the status word
+must say accepted, ``STATUS`` must read ``LOCKED`` alone, and table word 0x055
+must read back as the written word (the bench then writes the loaded word back).
+The 256 frames from the lock must equal the lock_frame stream. A late count
+meets the lock edge, where nothing is applied, and its write is refused with
+reason 3 in the lock frame. The case generator's watchdog for the run counts
+three such locks (``tests/cases/lock_frame/params.hex`` written again by
+``python3 -m model.make_cases``; no other case file changed).
+
+Mutants applied by hand
+-----------------------
+
+Each is one edit of line 86 of ``rtl/core_regs.sv`` (``free_phase <= '0;``) in a
+copy of the repository, checked with ``signoff run signoff/hapuku_dsp.toml
+--only design,bench``, with the bench of this run.
+
+=========================  ======================  ========================================================
+reset value                count                   bench check
+=========================  ======================  ========================================================
+``'0`` (the RTL)           on time                 PASS, 14 of 14
+``'1``                     one edge late           FAIL, lock_frame: ``table write waiting at an apply edge
+                                                   1 clk edges before the lock edge: op 01 address 055 got
+                                                   outcome 10 reason 3, expected 01 reason 0``
+``4'd10``                  two edges late          FAIL, lock_frame, the same message
+``4'd1``                   one edge early          FAIL, lock_frame: ``table write waiting at the lock edge:
+                                                   op 01 address 055 got outcome 01 reason 0, expected 10
+                                                   reason 3``
+=========================  ======================  ========================================================
+
+The ``'1`` copy with the bench, case generator and lock_frame case of commit
+9e3027b instead passes the same check, 14 of 14: the second and third locks,
+whose strobe falls on the apply edge, refuse the entry whether the count is on
+time or late.
+
+Function checks at this commit
+------------------------------
+
+``make -j2 ci`` from an empty build area (7 min 59 s): the base's lock, design,
+bench (14 of 14), coverage and mutants checks pass, and the bench checks of the
+final revision, the grade, both revisions 2 and revision 3 pass, each with the
+fourth lock (in revisions 2 and 3 lock_frame follows ``registers``). The
+lock_frame step logs, for example, ``table write: entry taken 8.50 cycles before
+edge 439 of the count, one of its apply edges, with the lock strobe 1 edges after
+it`` on the base and 5.89 cycles before edge 475 on the grade's period.
+
+Not run in this run
+-------------------
+
+The layouts were not built again at the time of this record, so the gate-level
+simulation of the new step on the routed netlists, which sign-off's gatesim check
+makes, was not run, and the sign-off verdicts of the five layouts are those of
+runs 146 and 147 with the bench of commit 9e3027b.

@@ -9,7 +9,12 @@ revision 2 (flow of commit ac5cde1). Run 147 laid out the 48 kHz grade and its
 revision 2 again with the flow of commit e9b78ff, whose routed ECO gives back
 delay cells with time to spare and whose last step mends hold on the routed
 database: the grade ends SIGNOFF PASS at 55.92% routed utilization, and the grade revision 2, its ECO, ends SIGNOFF PASS at 55.94%.
-Figures below name their run and commit.
+Those verdicts were given with the bench of commit 9e3027b. The bench of this
+commit adds a fourth lock to the `lock_frame` run, which checks at the ports the
+phase of the core's count before the lock (run 148); the function checks pass
+with it on every design, but sign-off's gate-level simulation of the new step on
+the routed netlists has not been run, so the five verdicts are not renewed at
+this commit. Figures below name their run and commit.
 
 Hapuku-DSP is the DSD256 mix, EQ and requantizer core of a mastering-console
 processor on IHP SG13G2. Eight one-bit stems pass through 64-tap one-bit FIRs
@@ -88,8 +93,20 @@ Closed at this commit:
   could not see).
 - The specification's register path budget counts the longer wait of an entry
   at the lock edge (16 cycles, 169.8 ns, first `ring_clk` flop at R+5).
+- The phase of the core's count before the lock is seen at the ports: the
+  `lock_frame` run locks a fourth time with the first strobe one edge after an
+  apply edge of the count and a table write waiting for that edge, which must be
+  accepted before the lock. A reset value of all ones for the count (one edge
+  late) passed the bench of 9e3027b and fails this run, as do a count two edges
+  late and one edge early (run 148, mutants applied by hand to copies of the RTL;
+  verification document, Mutant check).
 
-Open (details in `signoff/pending` and the records of runs 146 and 147):
+Open (details in `signoff/pending` and the records of runs 146 to 148):
+
+- Sign-off's gate-level simulation (gatesim) has not run the `lock_frame` run's
+  fourth lock on the synthesized and routed netlists of any design; the layouts'
+  SIGNOFF PASS verdicts above are of the bench of 9e3027b. The bench, coverage and
+  mutant checks pass with it (run 148).
 
 - The project's own clock check fails on the grade revision 2: it reads the
   routed database, where it counts the clock pins of SRAMs 5 to 7, which the
@@ -113,7 +130,7 @@ Open (details in `signoff/pending` and the records of runs 146 and 147):
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
-- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds); the commits after it change documents, views and recorded figures only.
+- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds). At a2723dc, which changes the bench, the case generator and the lock_frame case, its test command `make -j2 ci` passed from an empty build area (run 148, 7 minutes 59 seconds); `.ci/run` itself has not been run on that commit.
 
 ## Build and test
 
