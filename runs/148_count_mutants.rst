@@ -60,6 +60,9 @@ lock_frame step logs, for example, ``table write: entry taken 8.50 cycles before
 edge 439 of the count, one of its apply edges, with the lock strobe 1 edges after
 it`` on the base and 5.89 cycles before edge 475 on the grade's period.
 
+``.ci/run`` at commit 8b4a8c1, in a clean clone with an empty HOME: exit 0,
+7 min 43 s.
+
 Not run in this run
 -------------------
 

@@ -130,7 +130,7 @@ Open (details in `signoff/pending` and the records of runs 146 to 148):
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
-- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds). At a2723dc, which changes the bench, the case generator and the lock_frame case, its test command `make -j2 ci` passed from an empty build area (run 148, 7 minutes 59 seconds); `.ci/run` itself has not been run on that commit.
+- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds). At 8b4a8c1, after a2723dc changed the bench, the case generator and the lock_frame case, `.ci/run` passed in a clean clone with an empty HOME (exit 0, 7 minutes 43 seconds, run 148).
 
 ## Build and test
 
