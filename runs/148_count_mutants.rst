@@ -63,10 +63,43 @@ it`` on the base and 5.89 cycles before edge 475 on the grade's period.
 ``.ci/run`` at commit 8b4a8c1, in a clean clone with an empty HOME: exit 0,
 7 min 43 s.
 
+Sign-off with the new bench
+---------------------------
+
+On a new machine, from an empty build area and at commit 1e9904e (flow as at
+e9b78ff, bench of a2723dc), ``make -j2 signoff-base signoff-final`` and then
+``make signoff-final-r2`` built the three layouts and ran the project's own checks
+and ``signoff run`` (without ``--record``) on each:
+
+======================  ==============================  =================================
+design                  verdict                         figures
+======================  ==============================  =================================
+base                    SIGNOFF PASS, 31 passed         setup +0.45444 ns, hold +0.069393
+                                                        ns, 32,070 cells, 32.953 mW
+final revision          SIGNOFF PASS, 33 passed         setup +0.28155 ns, hold +0.071441
+                                                        ns, 33,067 cells, 33.713 mW,
+                                                        54.869%
+final revision 2        SIGNOFF PASS, 33 passed         setup +0.27669 ns, hold +0.071439
+                                                        ns, 33,194 cells, 33.735 mW,
+                                                        54.891%
+======================  ==============================  =================================
+
+Each gatesim check passed 20 of 20 items, which run every bench run, the fourth
+lock included, on the synthesized and the routed netlist. The figures are those of
+run 146, and sign-off's record check passes on each. The base's final database has
+md5 40025cec and the final revision's cdfb10f0, as in run 146. The check lines are
+in ``runs/148_excerpts.txt``. The make command for the base and the final
+revision, side by side with 7 threads each, took 2 h 42 min.
+
 Not run in this run
 -------------------
 
-The layouts were not built again at the time of this record, so the gate-level
-simulation of the new step on the routed netlists, which sign-off's gatesim check
-makes, was not run, and the sign-off verdicts of the five layouts are those of
-runs 146 and 147 with the bench of commit 9e3027b.
+The grade's layout was started again with ``make signoff-48k`` beside the final
+revision 2, and its detailed routing was still running at the end of the session
+(its second detailed route, after antenna repair, at 242 violations in its 13th
+iteration). The grade and the grade revision 2 were therefore not signed off
+again: their verdicts are those of run 147, with the bench of 9e3027b, and
+sign-off's gate-level simulation of the fourth lock on their netlists has not
+run. With it, ``signoff run --only lock,design,bench,coverage,mutants`` passes on
+both configurations (grade: bench 16 of 16, mutants 100% of all and 90% of
+control by its own bench; grade revision 2: bench 16 of 16, 100% and 95%).

@@ -71,4 +71,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,utilizatio
 145,2026-12-23,c252f4a,sign-off (make signoff-base; own checks and signoff run --record by hand on the other four),0.502,0.00,0.066,,0,601588,50.79,layouts of the mended RTL (b813dfe); base: shared tie cells; markers stage; base; final revision and final revision 2 SIGNOFF PASS; grade SIGNOFF FAIL (setup -0.074 ns SRAM 5 and 6 read paths; dangling repair buffer place11489 after remove_buffers GRT-0703); grade revision 2 inherits both; SRAM clock trim tried twice and taken out
 146,2026-12-24,ac5cde1,sign-off (make signoff-base; own checks and signoff run --record by hand on the other four),0.454,0.00,0.069,0,0,608118,51.34,layouts of the RTL with DR30 (08a6e93); base; final revision and final revision 2 SIGNOFF PASS; grade SIGNOFF FAIL (antenna net16113 ratio 262; utilization 56.26%) with its SRAM read paths met by the ECO's SRAM clock taps; grade revision 2 SIGNOFF FAIL (utilization 56.29%; antenna passes); final ECO hold margin 0.1 ns; revision 2 ECO places new flops and picks their nets and chain places anew; refused buffer removals settled
 147,2026-12-24,e9b78ff,sign-off of the grade and grade revision 2 (own checks and signoff run --record by hand),0.225,0.00,0.002,,0,662387,55.92,grade from run 146's detailed route: ECO taps before the repairs and 607 delay cells swapped on the extracted parasitics (4278 um2); antenna repair may leave congestion (DRT-0352 in the first ECO); markers stage antenna rounds; routed hold step (30 delay cells; first layout missed hold at SRAM 5 by 0.206 ns); grade SIGNOFF PASS; grade revision 2 SIGNOFF PASS (setup +0.221 ns; hold +0.002 ns; 55.94%; own clock check FAIL on the routed database: spread 0.557 ns with the SRAM taps); base and final revision ECO and markers reran to the same databases
-148,2026-12-25,a2723dc,"bench: make -j2 ci, and signoff run --only design,bench on copies with the count mutants",,,,,,,,"lock_frame fourth lock (strobe one edge after an apply edge of the count, waiting table write accepted before the lock); free_phase reset '1 and 4'd10 fail it, 4'd1 fails the second lock, the RTL passes 14 of 14; '1 passes the bench of 9e3027b; layouts not rebuilt, gatesim of the new step not run"
+148,2026-12-25,1e9904e,"bench mutants by hand (signoff run --only design,bench on copies); make -j2 ci; make signoff-base signoff-final signoff-final-r2 from an empty build area",0.454,0.00,0.069,,0,608118,51.34,"lock_frame fourth lock (strobe one edge after an apply edge of the count, waiting table write accepted before the lock; bench of a2723dc); free_phase reset '1 and 4'd10 fail it, 4'd1 fails the second lock, the RTL passes 14 of 14; '1 passes the bench of 9e3027b; base, final revision and final revision 2 rebuilt SIGNOFF PASS (31, 33, 33 passed) with run 146's figures, base and final databases byte-identical to run 146's (md5 40025cec, cdfb10f0); grade rebuild started and not finished in the session, grade and grade revision 2 not signed off again"

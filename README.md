@@ -1,6 +1,8 @@
 # Hapuku-DSP
 
-**Status at this commit: all five designs signed off.** The RTL mends three
+**Status at this commit: the base, the final revision and the final revision 2
+are signed off with this commit's bench; the grade and the grade revision 2 are
+signed off with the bench of 9e3027b.** The RTL mends three
 faults found in every revision (DR28, the lock frame's stem 0 table read, DR29,
 the FIFO reset asserting into registers it does not clear, and DR30, an entry
 applied at the lock edge). Run 146 laid out all five designs from it (RTL of
@@ -9,12 +11,17 @@ revision 2 (flow of commit ac5cde1). Run 147 laid out the 48 kHz grade and its
 revision 2 again with the flow of commit e9b78ff, whose routed ECO gives back
 delay cells with time to spare and whose last step mends hold on the routed
 database: the grade ends SIGNOFF PASS at 55.92% routed utilization, and the grade revision 2, its ECO, ends SIGNOFF PASS at 55.94%.
-Those verdicts were given with the bench of commit 9e3027b. The bench of this
-commit adds a fourth lock to the `lock_frame` run, which checks at the ports the
-phase of the core's count before the lock (run 148); the function checks pass
-with it on every design, but sign-off's gate-level simulation of the new step on
-the routed netlists has not been run, so the five verdicts are not renewed at
-this commit. Figures below name their run and commit.
+Those verdicts were given with the bench of commit 9e3027b. The bench of
+commit a2723dc adds a fourth lock to the `lock_frame` run, which checks at the
+ports the phase of the core's count before the lock. Run 148 built the base, the
+final revision and the final revision 2 again from an empty build area with it
+(`make signoff-base`, `make signoff-final`, `make signoff-final-r2`, flow
+unchanged since e9b78ff): each ends SIGNOFF PASS with the figures of run 146,
+and the base's and the final revision's databases are byte for byte those of
+run 146. The function checks of the grade and its revision 2 pass with the new
+bench, but their layouts were not built again, so sign-off's gate-level
+simulation of the new step on their netlists has not run. Figures below name
+their run and commit.
 
 Hapuku-DSP is the DSD256 mix, EQ and requantizer core of a mastering-console
 processor on IHP SG13G2. Eight one-bit stems pass through 64-tap one-bit FIRs
@@ -41,12 +48,16 @@ Sign-off (`signoff run --record`, figures in `runs/signoff.csv`) of the
 layouts of the RTL of 08a6e93: the base, the final revision and the final
 revision 2 from run 146 (flow of commit ac5cde1), the grade and the grade
 revision 2 from run 147 (flow of commit e9b78ff, which gives the base and the
-final revision the same databases as run 146's). The cell count is sign-off's,
-without the SRAMs.
+final revision the same databases as run 146's). Run 148 signed off the base,
+the final revision and the final revision 2 again with the bench of a2723dc, on
+layouts rebuilt by the flow of e9b78ff; its figures for them equal run 146's
+to the digits in the table, and sign-off's record check passes against the
+recorded ones. The cell count is sign-off's, without the
+SRAMs.
 
 | Target | Base | Final revision | 48 kHz grade | Final revision 2 | Grade revision 2 |
 |---|---|---|---|---|---|
-| verdict | run 146: SIGNOFF PASS, 30 passed | run 146: SIGNOFF PASS, 32 passed | run 147: SIGNOFF PASS, 32 passed | run 146: SIGNOFF PASS, 32 passed | run 147: SIGNOFF PASS, 32 passed |
+| verdict | run 148: SIGNOFF PASS, 31 passed (run 146: 30 passed) | run 148: SIGNOFF PASS, 33 passed (run 146: 32 passed) | run 147: SIGNOFF PASS, 32 passed (bench of 9e3027b) | run 148: SIGNOFF PASS, 33 passed (run 146: 32 passed) | run 147: SIGNOFF PASS, 32 passed (bench of 9e3027b) |
 | setup, slow corner | +0.454 ns | +0.282 ns | +0.225 ns | +0.277 ns | +0.221 ns |
 | hold at every corner | +0.069 ns | +0.071 ns | +0.002 ns | +0.071 ns | +0.002 ns |
 | about 31,500 cells (final: about 8% more) | 32,070 | 33,067 | 34,611 | 33,194 (patched RTL's netlist) | 34,247 (patched RTL's netlist) |
@@ -104,9 +115,11 @@ Closed at this commit:
 Open (details in `signoff/pending` and the records of runs 146 to 148):
 
 - Sign-off's gate-level simulation (gatesim) has not run the `lock_frame` run's
-  fourth lock on the synthesized and routed netlists of any design; the layouts'
-  SIGNOFF PASS verdicts above are of the bench of 9e3027b. The bench, coverage and
-  mutant checks pass with it (run 148).
+  fourth lock on the netlists of the grade and the grade revision 2, whose SIGNOFF
+  PASS verdicts are of the bench of 9e3027b (run 147); their bench, coverage and
+  mutant checks pass with it (run 148). Their layouts were started again in run
+  148 and had not finished detailed routing when the session ended. On the base, the final revision and the final revision 2 gatesim
+  passes with it (run 148).
 
 - The project's own clock check fails on the grade revision 2: it reads the
   routed database, where it counts the clock pins of SRAMs 5 to 7, which the
@@ -130,7 +143,7 @@ Open (details in `signoff/pending` and the records of runs 146 to 148):
 - The earlier open items of Release 1.2 (ECO pattern queries, thin grade margins,
   equivalence points left to random cycles, surviving mutants, no fill, IR feed
   assumptions) stand as listed in the release history.
-- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds). At 8b4a8c1, after a2723dc changed the bench, the case generator and the lock_frame case, `.ci/run` passed in a clean clone with an empty HOME (exit 0, 7 minutes 43 seconds, run 148).
+- CI (`.ci/run`, clean clone, empty HOME) passed at ac4bceb (exit 0, 5 minutes 36 seconds). At 8b4a8c1, after a2723dc changed the bench, the case generator and the lock_frame case, `.ci/run` passed in a clean clone with an empty HOME (exit 0, 7 minutes 43 seconds, run 148); the commits after it change the README and the run records only.
 
 ## Build and test
 
